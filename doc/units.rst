@@ -189,3 +189,152 @@ accumulators, ``hst`` (addresses below 256) and the upper half of ``pat``.
 ``bist_addr[8:0]``, ``bist_wdata[63:0]``) and a one-hot ``bist_en[8:0]``
 (0 hist0, 1 hist1, 2 wgt0, 3 wgt1, 4 pat, 5 acc0, 6 acc1, 7 acc2, 8 hst), and
 reads each wrapper's ``bist_rdata``.
+
+5 Unit ports
+============
+
+The port lists below are binding for ``flcs_core``. Widths are given where
+they are not 1. ``host_*`` is the bus of section 4.5 and ``bist_*`` the shared
+bundle of section 4.7. Every core unit also takes ``scan_en`` for the test
+enables of its clock gates.
+
+5.1 flcs_clkrst
+---------------
+
+.. code-block:: text
+
+   in   clk_core, fe_clk, spi_sck, rst_n, test_mode, scan_en   (from the pads)
+   in   fe_reset, dp_reset                       (CTRL bits, clk_core domain)
+   out  clk                                      clk_core to the core
+   out  fe_clk_int                               fe_clk, or clk_core in test mode
+   out  spi_sck_int                              spi_sck, or clk_core in test mode
+   out  core_rst_n                               rst_n released on clk
+   out  dp_rst_n                                 core_rst_n and not dp_reset
+   out  fe_rst_n                                 rst_n and not fe_reset, released on fe_clk_int
+   out  spi_rst_n                                rst_n, asynchronous
+   In test mode every reset output is rst_n itself.
+
+5.2 flcs_intake
+---------------
+
+.. code-block:: text
+
+   in   fe_clk, fe_rst_n, fe_sync, fe_valid[1:0], fe_mt0[8:0], fe_mt1[8:0]
+   in   clk, rst_n, dp_rst_n, scan_en
+   in   fe_reset, run, clear_active, offset0[8:0], offset1[8:0]
+   out  fe_busy
+   out  ent_valid[1:0], ent_sync[1:0], ent_photon[1:0], ent_mt0[8:0], ent_mt1[8:0]
+   in   ent_ready[1:0]
+   out  fe_flush
+   out  lost0[15:0], lost1[15:0], lost_bins[15:0], dropped[15:0]
+   out  photon_lost_evt, bin_lost_evt               (one-cycle pulses, clk)
+
+5.3 flcs_photon #(DETECTOR)
+---------------------------
+
+.. code-block:: text
+
+   in   clk, dp_rst_n, scan_en
+   in   ent_valid, ent_sync, ent_photon, ent_mt[8:0]
+   out  ent_ready
+   in   fe_flush, clear_active, clear_addr[8:0]
+   in   hclr_start
+   out  hclr_busy, busy
+   out  push_valid, push_s1[15:0], push_s2[15:0]
+   in   hold_en, hold_bin[15:0]
+   out  bin_index[15:0], held
+   in   eng_req, eng_addr[8:0]
+   out  eng_gnt, eng_rvalid, eng_rdata[31:0]
+   in   cpy_req, cpy_addr[8:0], cpy_wdata[31:0]
+   out  cpy_gnt
+   in   host_req, host_we, host_addr[11:0], host_wdata[31:0]
+   out  host_gnt, host_rvalid, host_rdata[31:0]
+   in   bist_en_hist, bist_en_wgt, bist_men, bist_wen, bist_addr[8:0], bist_wdata[63:0]
+   out  bist_rdata_hist[31:0], bist_rdata_wgt[31:0]
+
+Host address: bit 9 selects the weight table (1) or the histogram (0), bits
+8 to 0 give the word. Histogram writes from the host are ignored.
+
+5.4 flcs_update #(UPDATE_MULTIPLIERS)
+-------------------------------------
+
+.. code-block:: text
+
+   in   clk, dp_rst_n, scan_en
+   in   upd_start, upd_auto, upd_det
+   out  upd_busy, upd_switch, upd_done, upd_singular   (done and singular are pulses)
+   out  eng_req[1:0], eng_addr[8:0]
+   in   eng_gnt[1:0], eng_rvalid[1:0], eng_rdata0[31:0], eng_rdata1[31:0]
+   out  cpy_req[1:0], cpy_addr[8:0], cpy_wdata[31:0]
+   in   cpy_gnt[1:0]
+   out  hold_en, hold_bin[15:0]
+   in   bin_index0[15:0], bin_index1[15:0], held0, held1
+   in   clear_active, clear_addr[8:0]
+   in   host_req, host_we, host_addr[11:0], host_wdata[31:0]
+   out  host_gnt, host_rvalid, host_rdata[31:0]
+   in   bist_en, bist_men, bist_wen, bist_addr[8:0], bist_wdata[63:0]
+   out  bist_rdata[63:0]
+
+Host address: bit 9 selects the staged upper half (1) or the patterns (0),
+bits 8 to 0 give the word.
+
+5.5 flcs_corr
+-------------
+
+.. code-block:: text
+
+   in   clk, dp_rst_n, scan_en
+   in   fe_flush, corr_en
+   in   push0_valid, push0_s1[15:0], push0_s2[15:0]     (A1, A2)
+   in   push1_valid, push1_s1[15:0], push1_s2[15:0]     (B1, B2)
+   out  corr_busy, sat_evt[3:0], bin_count[31:0]
+   in   clear_active, clear_addr[8:0]
+   in   host_req, host_we, host_addr[11:0], host_wdata[31:0]
+   out  host_gnt, host_rvalid, host_rdata[31:0]
+   in   bist_en[3:0] (acc0, acc1, acc2, hst), bist_men, bist_wen, bist_addr[8:0], bist_wdata[63:0]
+   out  bist_rdata_acc0[63:0], bist_rdata_acc1[63:0], bist_rdata_acc2[63:0], bist_rdata_hst[63:0]
+
+Host address: bit 11 selects ``hst`` (1) or the accumulators (0). For the
+accumulators bits 10 to 3 give the lag and bits 2 to 0 the word k. For
+``hst`` bits 8 to 1 give the word and bit 0 the half.
+
+5.6 flcs_spi
+------------
+
+.. code-block:: text
+
+   in   spi_sck (spi_sck_int), spi_csn, spi_mosi, spi_rst_n, test_mode
+   out  spi_miso
+   out  req_toggle, req_we, req_addr[15:0], req_wdata[31:0]    (held, spi_sck domain)
+   in   rsp_rdata[31:0]                                        (held, clk domain)
+
+5.7 flcs_regs
+-------------
+
+.. code-block:: text
+
+   in   clk, rst_n, dp_rst_n, scan_en
+   in   req_toggle, req_we, req_addr[15:0], req_wdata[31:0]
+   out  rsp_rdata[31:0]
+   out  run, corr_en, upd_auto, upd_det, fe_reset, dp_reset, offset0[8:0], offset1[8:0]
+   out  upd_start, hclr_start0, hclr_start1, bist_start   (pulses)
+   in   upd_busy, upd_switch, upd_done, upd_singular
+   in   bist_busy, bist_done, bist_fail[8:0]
+   in   corr_busy, sat_evt[3:0], bin_count[31:0]
+   in   hclr_busy0, hclr_busy1, fe_busy, photon_busy0, photon_busy1
+   in   photon_lost_evt, bin_lost_evt, lost0[15:0], lost1[15:0], lost_bins[15:0], dropped[15:0]
+   out  clear_active, clear_addr[8:0]
+   out  p0_host_*, p1_host_*, upd_host_*, corr_host_*   (four host buses)
+   out  irq, status[2:0]
+
+5.8 flcs_mbist
+--------------
+
+.. code-block:: text
+
+   in   clk, rst_n, scan_en, bist_start
+   out  bist_busy, bist_done (pulse), bist_fail[8:0]
+   out  bist_en[8:0], bist_men, bist_wen, bist_addr[8:0], bist_wdata[63:0]
+   in   bist_rdata_hist0[31:0], bist_rdata_hist1[31:0], bist_rdata_wgt0[31:0], bist_rdata_wgt1[31:0]
+   in   bist_rdata_pat[63:0], bist_rdata_acc0[63:0], bist_rdata_acc1[63:0], bist_rdata_acc2[63:0],
+        bist_rdata_hst[63:0]
