@@ -185,6 +185,9 @@ registers are reset by ``rst_n`` only.
    0x000C   BIST_RESULT  RO      [8:0] failing macro, [16] BIST has run
    0x000D   BIN_COUNT    RO      bins correlated since the last clear
    0x000E   UPD_COUNT    RO      [15:0] updates completed
+   0x000F   UPD_SNAP     RO      snapshot bins of the last update
+   0x0010   UPD_SWITCH   RO      switch bins of the last update
+   0x0011   UPD_RESULT   RO      [0] detector 0 kept its table, [1] detector 1
    =======  ===========  ======  =============================================
 
 The counters saturate. ``LOST0``, ``LOST1`` and ``LOST_BINS`` are cleared by
@@ -198,8 +201,7 @@ the data-path reset.
    ====  ==========  ==========================================================
    0     run         the photon paths read the FIFOs
    1     corr_en     the correlator accumulates; takes effect at a bin boundary
-   2     upd_auto    updates run back to back, alternating detectors
-   3     upd_det     detector of the next update
+   2     upd_auto    updates run back to back
    8     fe_reset    holds the ``fe_clk`` domain and both FIFOs in reset
    9     dp_reset    holds the data path in reset; a clear follows its release
    ====  ==========  ==========================================================
@@ -209,7 +211,7 @@ the data-path reset.
    ====  ===========  =========================================================
    Bit   Name         Function
    ====  ===========  =========================================================
-   0     upd_start    starts one update of detector ``CTRL.upd_det``
+   0     upd_start    starts one update of both detectors
    1     hist_clear0  clears the histogram of detector 0
    2     hist_clear1  clears the histogram of detector 1
    3     bist_start   starts the memory BIST
@@ -295,8 +297,31 @@ P3 = A2 x B2, each 48-bit signed. Words 6 and 7 of a lag read 0.
    accumulator         48-bit signed                  saturates, sets FLAGS.sat
    ==================  =============================  ==========================
 
-8 Correlator
-============
+8 Weight update
+===============
+
+An update computes new weight tables for both detectors, detector 0 first.
+For each detector it takes a snapshot of the histogram at a bin boundary,
+computes the weights from the snapshot and the patterns in two passes, and
+switches the table at a later bin boundary. The snapshot and the switch each
+hold both photon paths at the same bin boundary for at most 520 cycles, while
+the FIFOs buffer the records.
+
+Bins are numbered by the photon paths from the last data-path or ``fe_clk``
+domain reset. The snapshot taken at bin b holds the counts of every photon of
+bins before b. A table switched at bin b weights every photon of bin b and
+later. ``UPD_SNAP`` holds the snapshot bins of the last completed update
+(detector 0 in bits 15 to 0, detector 1 in bits 31 to 16) and ``UPD_SWITCH``
+its switch bins, both updated when ``FLAGS.upd_done`` is set. A detector whose
+matrix is singular keeps its table, and its ``UPD_RESULT`` bit is set.
+
+The arithmetic of the update is given in the plan, section on the weight
+update. The weights of bin j satisfy, for patterns normalized to a sum of
+65536, sum over j of w_k(j) p_l(j) = 256 when k = l and 0 otherwise, within
+the rounding of the formats.
+
+9 Correlator
+==============
 
 Bins are numbered t = 0, 1, 2 and on as the correlator accepts them, from the
 last clear. Stage 0 takes the bin sample z0(t) = (A1, A2, B1, B2). Stage s from
@@ -316,8 +341,8 @@ delay in units of the stage.
 While ``CTRL.corr_en`` is 0 the bins are counted as received and dropped. The
 change takes effect at the next bin that leaves the bin queue.
 
-9 Requests that meet
-====================
+10 Requests that meet
+=====================
 
 The outcome of each collision is given in the following table. Where the order
 is free, both outcomes are allowed.
@@ -350,10 +375,10 @@ is free, both outcomes are allowed.
    BIST started while running         Refused unless ``CTRL.run`` is 0 and
                                       the data path is idle.
                                       ``FLAGS.bist_refused`` is set.
-   reset during an SPI transfer       See section 10.
+   reset during an SPI transfer       See section 11.
    =================================  =========================================
 
-10 Resets
+11 Resets
 =========
 
 The chip has four resets. Each acts alone and they can overlap. No port

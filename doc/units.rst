@@ -156,10 +156,13 @@ boundary.
 4.4 Engine histogram reads and table copy
 -----------------------------------------
 
-For each detector the engine reads the histogram on port A with
+For each detector the engine copies the histogram into the upper half of
+``pat`` while both photon paths are held (the snapshot), reading port A with
 ``eng_req``, ``eng_addr[8:0]``, ``eng_gnt``, ``eng_rvalid``, ``eng_rdata[31:0]``.
-The photon path grants it in cycles without a photon or host read, and
-forwards a same-cycle port-B write to the same address.
+The photon path grants it in cycles without a host read, and forwards a
+same-cycle port-B write to the same address. Both passes then read the count
+and the two patterns as one 64-bit ``pat`` word, and pass 2 writes the weights
+over the count.
 
 The copy writes the weight table with ``cpy_req``, ``cpy_addr[8:0]``,
 ``cpy_wdata[31:0]``, ``cpy_gnt``. Host accesses to the weight table win.
@@ -261,8 +264,10 @@ Host address: bit 9 selects the weight table (1) or the histogram (0), bits
 .. code-block:: text
 
    in   clk, dp_rst_n, scan_en
-   in   upd_start, upd_auto, upd_det
+   in   upd_start, upd_auto
    out  upd_busy, upd_switch, upd_done, upd_singular   (done and singular are pulses)
+   out  upd_snap0[15:0], upd_snap1[15:0], upd_switch0[15:0], upd_switch1[15:0], upd_kept[1:0]
+                                                       (last completed update, held)
    out  eng_req[1:0], eng_addr[8:0]
    in   eng_gnt[1:0], eng_rvalid[1:0], eng_rdata0[31:0], eng_rdata1[31:0]
    out  cpy_req[1:0], cpy_addr[8:0], cpy_wdata[31:0]
@@ -316,9 +321,10 @@ accumulators bits 10 to 3 give the lag and bits 2 to 0 the word k. For
    in   clk, rst_n, dp_rst_n, scan_en
    in   req_toggle, req_we, req_addr[15:0], req_wdata[31:0]
    out  rsp_rdata[31:0]
-   out  run, corr_en, upd_auto, upd_det, fe_reset, dp_reset, offset0[8:0], offset1[8:0]
+   out  run, corr_en, upd_auto, fe_reset, dp_reset, offset0[8:0], offset1[8:0]
    out  upd_start, hclr_start0, hclr_start1, bist_start   (pulses)
    in   upd_busy, upd_switch, upd_done, upd_singular
+   in   upd_snap0[15:0], upd_snap1[15:0], upd_switch0[15:0], upd_switch1[15:0], upd_kept[1:0]
    in   bist_busy, bist_done, bist_fail[8:0]
    in   corr_busy, sat_evt[3:0], bin_count[31:0]
    in   hclr_busy0, hclr_busy1, fe_busy, photon_busy0, photon_busy1
