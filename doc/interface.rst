@@ -183,14 +183,18 @@ registers are reset by ``rst_n`` only.
    0x000A   LOST_BINS    RO      [15:0] strobes lost
    0x000B   DROPPED      RO      [15:0] FIFO entries dropped during a clear
    0x000C   BIST_RESULT  RO      [8:0] failing macro, [16] BIST has run
-   0x000D   BIN_COUNT    RO      bins correlated since the last clear
+   0x000D   BIN_COUNT    RW      number of the next bin to correlate
    0x000E   UPD_COUNT    RO      [15:0] updates completed
    0x000F   UPD_SNAP     RO      snapshot bins of the last update
    0x0010   UPD_SWITCH   RO      switch bins of the last update
    0x0011   UPD_RESULT   RO      [0] detector 0 kept its table, [1] detector 1
    =======  ===========  ======  =============================================
 
-The counters saturate. ``LOST0``, ``LOST1`` and ``LOST_BINS`` are cleared by
+``BIN_COUNT`` counts the bins that the correlator has taken since the last
+clear. A write sets the number of the next bin, so a test can reach the bins
+in which the upper stages fire without running 32,768 bins. It is written
+only while the correlator is idle, like the accumulators. The other counters
+saturate. ``LOST0``, ``LOST1`` and ``LOST_BINS`` are cleared by
 the ``fe_clk`` domain reset, ``DROPPED``, ``BIN_COUNT`` and ``UPD_COUNT`` by
 the data-path reset.
 

@@ -293,6 +293,7 @@ bits 8 to 0 give the word.
    in   push0_valid, push0_s1[15:0], push0_s2[15:0]     (A1, A2)
    in   push1_valid, push1_s1[15:0], push1_s2[15:0]     (B1, B2)
    out  corr_busy, sat_evt[3:0], bin_count[31:0]
+   in   bin_count_we, bin_count_wdata[31:0]      (from flcs_regs, only while idle)
    in   clear_active, clear_addr[8:0]
    in   host_req, host_we, host_addr[11:0], host_wdata[31:0]
    out  host_gnt, host_rvalid, host_rdata[31:0]
@@ -327,6 +328,7 @@ accumulators bits 10 to 3 give the lag and bits 2 to 0 the word k. For
    in   upd_snap0[15:0], upd_snap1[15:0], upd_switch0[15:0], upd_switch1[15:0], upd_kept[1:0]
    in   bist_busy, bist_done, bist_fail[8:0]
    in   corr_busy, sat_evt[3:0], bin_count[31:0]
+   out  bin_count_we, bin_count_wdata[31:0]
    in   hclr_busy0, hclr_busy1, fe_busy, photon_busy0, photon_busy1
    in   photon_lost_evt, bin_lost_evt, lost0[15:0], lost1[15:0], lost_bins[15:0], dropped[15:0]
    out  clear_active, clear_addr[8:0]
