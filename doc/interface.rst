@@ -342,8 +342,8 @@ sample z, each of its lags adds the four products A_k(z_d) x B_m(z) to its
 accumulators, where z_d is the stage sample d steps earlier and d is the lag's
 delay in units of the stage.
 
-While ``CTRL.corr_en`` is 0 the bins are counted as received and dropped. The
-change takes effect at the next bin that leaves the bin queue.
+While ``CTRL.corr_en`` is 0 the bins are dropped and do not advance t. A
+change of ``corr_en`` takes effect at the next bin that leaves the bin queue.
 
 10 Requests that meet
 =====================
