@@ -188,6 +188,7 @@ registers are reset by ``rst_n`` only.
    0x000F   UPD_SNAP     RO      snapshot bins of the last update
    0x0010   UPD_SWITCH   RO      switch bins of the last update
    0x0011   UPD_RESULT   RO      [0] detector 0 kept its table, [1] detector 1
+   0x0012   MEM_CYCLES   RO      cycles in which any SRAM macro was enabled
    =======  ===========  ======  =============================================
 
 ``BIN_COUNT`` counts the bins that the correlator has taken since the last
@@ -196,7 +197,9 @@ in which the upper stages fire without running 32,768 bins. It is written
 only while the correlator is idle, like the accumulators. The other counters
 saturate. ``LOST0``, ``LOST1`` and ``LOST_BINS`` are cleared by
 the ``fe_clk`` domain reset, ``DROPPED``, ``BIN_COUNT`` and ``UPD_COUNT`` by
-the data-path reset.
+the data-path reset. ``MEM_CYCLES`` counts every ``clk_core`` cycle in which a
+macro's functional or BIST enable is high, so the host can confirm that the
+memories are quiet while the chip idles.
 
 .. table:: CTRL bits
 

@@ -97,6 +97,7 @@ Single-port wrapper ports (``W`` data bits, ``A`` address bits)::
    input  logic [A-1:0]  bist_addr
    input  logic [W-1:0]  bist_wdata
    output logic [W-1:0]  bist_rdata // same register as rdata
+   output logic          active     // the macro is enabled in this cycle
 
 The two-port wrapper has ``a_men``, ``a_addr``, ``a_rdata`` (read port A) and
 ``b_men``, ``b_addr``, ``b_wdata`` (write port B, all bits written), and the
@@ -242,7 +243,7 @@ enables of its clock gates.
    out  ent_ready
    in   fe_flush, clear_active, clear_addr[8:0]
    in   hclr_start
-   out  hclr_busy, busy
+   out  hclr_busy, busy, mem_active
    out  push_valid, push_s1[15:0], push_s2[15:0]
    in   hold_en, hold_bin[15:0]
    out  bin_index[15:0], held
@@ -266,6 +267,7 @@ Host address: bit 9 selects the weight table (1) or the histogram (0), bits
    in   clk, dp_rst_n, scan_en
    in   upd_start, upd_auto
    out  upd_busy, upd_switch, upd_done, upd_singular   (done and singular are pulses)
+   out  mem_active                                     (OR of the wrappers' active)
    out  upd_snap0[15:0], upd_snap1[15:0], upd_switch0[15:0], upd_switch1[15:0], upd_kept[1:0]
                                                        (last completed update, held)
    out  eng_req[1:0], eng_addr[8:0]
@@ -292,7 +294,7 @@ bits 8 to 0 give the word.
    in   fe_flush, corr_en
    in   push0_valid, push0_s1[15:0], push0_s2[15:0]     (A1, A2)
    in   push1_valid, push1_s1[15:0], push1_s2[15:0]     (B1, B2)
-   out  corr_busy, sat_evt[3:0], bin_count[31:0]
+   out  corr_busy, sat_evt[3:0], bin_count[31:0], mem_active
    in   bin_count_we, bin_count_wdata[31:0]      (from flcs_regs, only while idle)
    in   clear_active, clear_addr[8:0]
    in   host_req, host_we, host_addr[11:0], host_wdata[31:0]
@@ -330,6 +332,7 @@ accumulators bits 10 to 3 give the lag and bits 2 to 0 the word k. For
    in   corr_busy, sat_evt[3:0], bin_count[31:0]
    out  bin_count_we, bin_count_wdata[31:0]
    in   hclr_busy0, hclr_busy1, fe_busy, photon_busy0, photon_busy1
+   in   mem_active                               (OR of the units' mem_active)
    in   photon_lost_evt, bin_lost_evt, lost0[15:0], lost1[15:0], lost_bins[15:0], dropped[15:0]
    out  clear_active, clear_addr[8:0]
    out  p0_host_*, p1_host_*, upd_host_*, corr_host_*   (four host buses)
