@@ -1,0 +1,335 @@
+..
+   ===========================================================================
+   plan.rst : specification, floorplan and clocking of the chip
+   ===========================================================================
+
+==================================
+Baudette-FLCS design specification
+==================================
+
+1 Design
+========
+
+Baudette-FLCS is a lifetime-filtered FCS correlator chip in IHP SG13G2. Two
+detectors deliver photon records with a 9-bit microtime from an external TDC
+front end. Each photon is weighted by its microtime with the weights of two
+lifetime species, the weights are summed per bin into 16-bit weighted
+intensities, and the four cross-detector products of the summed streams are
+correlated by a 16-stage multi-tau correlator with 136 lags. An update engine
+computes the weights from the measured microtime histograms and the decay
+patterns that the host loads. A mode 0 SPI slave gives the host its registers
+and memories. The external interface is specified in the interface
+specification of this repository.
+
+The core runs from ``clk_core`` at 120 MHz (8.333 ns) at the slow corner
+(1.08 V, 125 C). The chip is one sign-off level, ``flcs``, laid out flat with
+the top ``flcs_chip``, which holds the 60 pads and the core ``u_core``.
+
+The units of the core are listed in the following table. The unit boundaries
+and internal buses are given in the unit boundaries document.
+
+.. table:: Units
+
+   =================  ==================  ====================================
+   Unit               Module              Function
+   =================  ==================  ====================================
+   Intake             flcs_intake         FE registers, two 256-entry FIFOs
+   Photon path (x2)   flcs_photon         histogram, weight lookup, bin sums
+   Weight update      flcs_update         snapshot, two passes, table switch
+   Correlator         flcs_corr           bin queue, multi-tau, four MACs
+   Host interface     flcs_spi, flcs_regs SPI slave, registers, clear
+   Memory BIST        flcs_mbist          March test of the nine macros
+   Clocks and resets  flcs_clkrst         test clock muxes, synchronizers
+   =================  ==================  ====================================
+
+2 Sizing parameter
+==================
+
+``UPDATE_MULTIPLIERS`` sets the number of pipelined 32x32 multipliers of the
+update engine (1 to 4). It is chosen at the first full synthesis to bring the
+core nearest 32,000 cells. The counts for each value tried are recorded in the
+run records.
+
+3 Data path
+===========
+
+3.1 Intake and FIFO depth
+-------------------------
+
+The front end writes at most one record per ``fe_clk`` cycle (20 ns), so a
+FIFO fills at no more than 50 M entries/s. The core reads one entry per cycle
+(120 M entries/s) whenever the photon paths are not held.
+
+The photon paths are held for the histogram snapshot and for the table switch
+of each detector (section 4). Each hold lasts at most 520 cycles (4.33 us),
+which is 512 copy cycles plus the host accesses that one SPI transfer can make
+meanwhile. The FIFO depth follows from the longest hold:
+
+.. table:: FIFO depth
+
+   ====================================  ===============
+   Item                                  Entries
+   ====================================  ===============
+   records during a 520-cycle hold       217
+   synchronizer and read pipeline        4
+   kept for a strobe                     1
+   total needed                          222
+   depth                                 256
+   margin                                34
+   ====================================  ===============
+
+After a hold the FIFO drains at 1 - 50/120 = 0.58 entries a cycle at the
+highest port rate, so 217 entries take 372 cycles. The update engine therefore
+starts a hold no earlier than 640 cycles after the previous one ended. Without
+this rule the switch of detector 0 and the snapshot of detector 1 would follow
+each other and overflow the FIFOs.
+
+3.2 Photon path
+---------------
+
+The photon path has the stages below. The SRAM outputs are registered at the
+macros because the read data leaves a macro 5.2 to 6.6 ns after the clock.
+
+.. table:: Photon path stages
+
+   =====  ============================================================
+   Stage  Action
+   =====  ============================================================
+   P0     FIFO entry registered in the core domain
+   P1     histogram read on port A and weight read at the microtime
+   P2     read data registered at the macros
+   P3     increment with forwarding, write on port B, sums updated
+   P4     on a strobe entry, the bin's two sums pushed to the correlator
+   =====  ============================================================
+
+A bin's sums reach the bin queue 4 cycles after its closing entry leaves the
+FIFO, against a limit of 6. The increment takes one cycle. Forwarding covers
+the two photons ahead, because their writes have not reached the macro when
+the next read is issued.
+
+3.3 Weight update
+-----------------
+
+The update engine computes pseudo-inverse weights for each detector. The
+arithmetic and its fixed-point formats are given in section 5.
+
+The engine does about 19 multiplications per bin and detector, 19,456 per
+update of both detectors. The update time against ``UPDATE_MULTIPLIERS`` is
+estimated in the following table. The holds and waits are two snapshots and
+two copies of 520 cycles, the 640-cycle gap between the switch of detector 0
+and the snapshot of detector 1, and up to one 64-cycle bin of wait before each
+hold.
+
+.. table:: Update time
+
+   ===================  ============  =============  ===========
+   UPDATE_MULTIPLIERS   Multiply      Holds, waits   Total
+   ===================  ============  =============  ===========
+   1                    19,456        3,000          22,500
+   2                    9,728         3,000          12,700
+   3                    6,485         3,000          9,500
+   4                    4,864         3,000          7,900
+   ===================  ============  =============  ===========
+
+The measured cycle counts are recorded with the unit test of the engine.
+
+3.4 Correlator load
+-------------------
+
+Stage 0 has 16 lags and fires every bin. Stages 1 to 15 have 8 lags each and
+stage s fires every 2^s bins. Each lag is one read and one write of the
+single-port accumulator macros, so a lag takes two cycles. The load over any
+64 consecutive bins is given in the following table.
+
+.. table:: Lags in any 64 consecutive bins
+
+   ==========  ======================  ======  ==========
+   Stages      Firings in 64 bins      Lags    Cycles
+   ==========  ======================  ======  ==========
+   0           64                      1,024   2,048
+   1 to 6      32 + 16 + 8 + 4 + 2 + 1 504     1,008
+   7 to 15     at most 1 each          72      144
+   total                               1,600   3,200
+   ==========  ======================  ======  ==========
+
+The 3,200 cycles take 78% of the 4,096 cycles of 64 bins of 64 cycles. The
+worst single bin fires all 16 stages, 136 lags or 272 cycles, which is 4.25
+bins of work.
+
+3.5 Bin queue depth
+-------------------
+
+The queue in front of the correlator must absorb the worst bin and the bins
+that arrive together after a hold.
+
+.. table:: Bin queue depth
+
+   ==============================================  =====
+   Case                                            Bins
+   ==============================================  =====
+   bins buffered during a 520-cycle hold           8.1
+   backlog of the worst bin (272 cycles)           4.3
+   both together                                   12.4
+   depth                                           16
+   ==============================================  =====
+
+After a hold the paths push the buffered bins within about 220 cycles while
+the correlator works at 78% load, so the backlog shrinks again within about
+40 bins.
+
+4 Table switch and snapshot
+===========================
+
+An update handles detector 0 and then detector 1. For each detector it holds
+both photon paths at one bin boundary and copies the histogram into the upper
+half of ``pat`` (the snapshot), computes the weights in two passes from the
+snapshot and the patterns, and holds both paths again at a later bin boundary
+while the 512 staged weights are copied into the detector's weight table.
+
+The hold target is one more than the larger of the two paths' bin numbers, so
+both paths stop at the same boundary even when one FIFO's strobe is a cycle
+behind the other's. The plan had each path stop at its next strobe, which can
+stop the paths at different bins and hold one of them for a whole bin plus
+the copy.
+
+The snapshot makes the weights a function of the histogram at a known bin.
+The plan let the passes read the histogram while photons arrived, so pass 2
+saw more counts than pass 1 and the weights could not be reproduced by a
+model. ``UPD_SNAP`` and ``UPD_SWITCH`` report the bins of the last update.
+
+5 Weight update arithmetic
+==========================
+
+The formats of the update engine are given in the update arithmetic
+document, which is part of this specification.
+
+6 Multi-tau correlator
+======================
+
+6.1 Samples and scaling
+-----------------------
+
+A stage-s sample is the rounded mean of two samples of stage s - 1. The
+remainder of each rounding is carried into the next sample of the same stage
+and channel, so the means carry no bias. Every stage stays in the 16-bit range
+of a bin sum, and the host multiplies the accumulators of stage s by 4^s to
+obtain sums of products of bin sums.
+
+6.2 Accumulator range
+---------------------
+
+A product of two 16-bit samples is at most 2^30, so a 48-bit accumulator holds
+at least 2^17 full-scale products. At the typical 1,600 LSB per bin a product
+is about 2.6 x 10^6, and an accumulator saturates after about 5 x 10^7 bins
+(29 s of 64-cycle bins). The host reads and clears the accumulators within
+that time. A saturated accumulator stays at its limit and sets the sticky flag
+of its product.
+
+6.3 History and idle
+--------------------
+
+The history macro ``hst`` holds the past samples of every stage. With strobes
+running and no photons every bin is a zero sample. A stage whose new sample
+has zero B channels adds nothing to its accumulators, so its read-modify-write
+is skipped. A zero sample written over a history word that already holds zero
+is skipped too. After a clear the history is all zero, so an idle chip with
+strobes running enables no macro.
+
+7 Clocks and resets
+===================
+
+7.1 Clocks
+----------
+
+The clocks are listed in the following table. They are asynchronous to each
+other in functional mode.
+
+.. table:: Clocks
+
+   ==========  ===================  ==============================  ==========
+   Clock       Source               Period                          Domain
+   ==========  ===================  ==============================  ==========
+   clk_core    pad, north           8.333 ns, 40 ns in shift        core
+   fe_clk      pad, west            20 ns                           FE, FIFO
+                                                                    write side
+   spi_sck     pad, north           50 ns                           SPI
+   ==========  ===================  ==============================  ==========
+
+The ``clk_core`` tree has its root at the centre of the core. The unit clock
+gates sit next to the root and take registered enables, so their gating check
+sees the short latency of the root. A gate closes only when its unit's
+pipeline is empty and no request is pending. Register groups with their own
+enables get gates inferred by synthesis, which brings the share of gated flops
+above 90%.
+
+In ``shift`` and ``capture`` the pin ``test_mode`` is 1, and the clock muxes
+put the ``fe_clk`` and ``spi_sck`` domains on ``clk_core``.
+
+7.2 Resets
+----------
+
+``rst_n`` is asserted asynchronously and released through a synchronizer in
+each domain. The ``fe_clk`` domain and the data path have register-controlled
+resets, and the SPI frame state is reset while ``spi_csn`` is high. In
+``shift`` and ``capture`` every flop's reset comes from ``rst_n`` directly.
+The effect of each reset, its minimum length and the port behaviour are given
+in the interface specification.
+
+8 Floorplan and power
+=====================
+
+8.1 Core size
+-------------
+
+The core is a rectangle with an aspect ratio of 1.2 to 1 (width to height) at
+53% utilization, counted as standard-cell and macro area over the core area
+with the keep-out included. The outline is fixed from the measured area of the
+first full placement, which is recorded in the run records.
+
+8.2 Macro placement
+-------------------
+
+The macros are placed from the data flow, with their pin edges facing the
+logic that uses them. A macro can be mirrored but never turned by 90 degrees.
+
+* The correlator is placed north: ``acc0`` and ``acc1`` with pins down,
+  ``acc2`` and ``hst`` below them mirrored with pins up, and the MAC lanes in
+  the channel between the rows. A strip of about 100 um is left between the
+  rows and the north edge of the core for the signals of the north pads and
+  the clock entry.
+* ``hist0`` and ``wgt0`` are placed west near the detector 0 pads, ``hist1``
+  and ``wgt1`` south near the detector 1 pads, each pair facing its photon path.
+* ``pat`` is placed centrally with the update engine beside it.
+
+Macros keep a halo of at least 20 um, and channels between facing macros are
+at least 40 um wide.
+
+8.3 Keep-out
+------------
+
+A square keep-out with a side of one fifth of the core width holds the
+northeast corner of the core for the process monitor. It has no cells and no
+routing below TopMetal2.
+
+8.4 Power grid
+--------------
+
+The grid uses Metal1 rails, Metal5 straps over the macros to reach their
+Metal4 supply pins, and TopMetal1 and TopMetal2 straps over the core, with
+TopMetal2 alone over the keep-out. A core ring under the pads joins the ten
+core supply pads. The static drop limit is 2% per rail at 1.25 times
+full-load power. Since static drop scales with current, this is 1.6% at
+full-load power, the figure that sign-off computes.
+
+9 Test
+======
+
+Every flop is a scan flop on one of four chains, balanced to within one flop
+and ordered by placement. Lockup latches separate the clock domains within a
+chain, and no chain ends on a synchronizer's first stage. ``scan_en`` has its
+own buffer tree and drives the test enables of the clock gates. The scan
+outputs are gated by ``test_mode``.
+
+The BIST controller runs a March test at 120 MHz on each macro through its
+BIST pins while the data path is stopped. The wrappers keep every macro
+disabled for one cycle before and after each change of its BIST enable.
