@@ -293,16 +293,16 @@ P3 = A2 x B2, each 48-bit signed. Words 6 and 7 of a lag read 0.
 
 .. table:: Number formats
 
-   ==================  =============================  ==========================
-   Quantity            Format                         Overflow
-   ==================  =============================  ==========================
-   histogram count     32-bit unsigned                saturates
-   pattern             16-bit unsigned                --
-   weight              16-bit signed, 8 fraction bits --
-   bin sum (A, B)      16-bit signed, 8 fraction bits saturates
-   stage sample        16-bit signed                  cannot overflow
-   accumulator         48-bit signed                  saturates, sets FLAGS.sat
-   ==================  =============================  ==========================
+   ==================  ===============================  ==========================
+   Quantity            Format                           Overflow
+   ==================  ===============================  ==========================
+   histogram count     32-bit unsigned                  saturates
+   pattern             16-bit unsigned                  --
+   weight              16-bit signed, 8 fraction bits   --
+   bin sum (A, B)      16-bit signed, 8 fraction bits   saturates
+   stage sample        16-bit signed                    cannot overflow
+   accumulator         48-bit signed                    saturates, sets FLAGS.sat
+   ==================  ===============================  ==========================
 
 8 Weight update
 ===============
@@ -393,20 +393,20 @@ accepts a transfer while the logic behind it is in reset.
 
 .. table:: Resets
 
-   ===============  =======================  =========  =======================
-   Reset            Clears                   Minimum    Ports during it
-   ===============  =======================  =========  =======================
-   ``rst_n`` low    everything, then the     100 ns     FE records dropped,
-                    clear sequence                      SPI ignored, outputs 0
-   ``CTRL.fe_reset``  FE registers, both     8 fe_clk   FE records dropped,
-                    FIFOs, loss counters,    cycles     SPI works
-                    partial bins
-   ``spi_csn`` high  bit counter and frame   50 ns      MISO 0
-                    state
-   ``CTRL.dp_reset``  photon paths, update,  16 core    FE records wait in the
-                    correlator, queue, then  cycles     FIFOs, memory accesses
-                    the clear sequence                  refused
-   ===============  =======================  =========  =======================
+   ===================  =======================  =========  =======================
+   Reset                Clears                   Minimum    Ports during it
+   ===================  =======================  =========  =======================
+   ``rst_n`` low        everything, then the     100 ns     FE records dropped,
+                        clear sequence                      SPI ignored, outputs 0
+   ``CTRL.fe_reset``    FE registers, both       8 fe_clk   FE records dropped,
+                        FIFOs, loss counters,    cycles     SPI works
+                        partial bins
+   ``spi_csn`` high     bit counter and frame    50 ns      MISO 0
+                        state
+   ``CTRL.dp_reset``    photon paths, update,    16 core    FE records wait in the
+                        correlator, queue, then  cycles     FIFOs, memory accesses
+                        the clear sequence                  refused
+   ===================  =======================  =========  =======================
 
 After ``rst_n`` or ``CTRL.dp_reset`` the clear sequence writes zeros to the
 histograms, the weight tables, the accumulators, the history and the staged

@@ -30,17 +30,17 @@ and internal buses are given in the unit boundaries document.
 
 .. table:: Units
 
-   =================  ==================  ====================================
-   Unit               Module              Function
-   =================  ==================  ====================================
-   Intake             flcs_intake         FE registers, two 256-entry FIFOs
-   Photon path (x2)   flcs_photon         histogram, weight lookup, bin sums
-   Weight update      flcs_update         snapshot, two passes, table switch
-   Correlator         flcs_corr           bin queue, multi-tau, four MACs
-   Host interface     flcs_spi, flcs_regs SPI slave, registers, clear
-   Memory BIST        flcs_mbist          March test of the nine macros
-   Clocks and resets  flcs_clkrst         test clock muxes, synchronizers
-   =================  ==================  ====================================
+   =================  ===================  ====================================
+   Unit               Module               Function
+   =================  ===================  ====================================
+   Intake             flcs_intake          FE registers, two 256-entry FIFOs
+   Photon path (x2)   flcs_photon          histogram, weight lookup, bin sums
+   Weight update      flcs_update          snapshot, two passes, table switch
+   Correlator         flcs_corr            bin queue, multi-tau, four MACs
+   Host interface     flcs_spi, flcs_regs  SPI slave, registers, clear
+   Memory BIST        flcs_mbist           March test of the nine macros
+   Clocks and resets  flcs_clkrst          test clock muxes, synchronizers
+   =================  ===================  ====================================
 
 2 Sizing parameter
 ==================
@@ -143,14 +143,14 @@ single-port accumulator macros, so a lag takes two cycles. The load over any
 
 .. table:: Lags in any 64 consecutive bins
 
-   ==========  ======================  ======  ==========
-   Stages      Firings in 64 bins      Lags    Cycles
-   ==========  ======================  ======  ==========
-   0           64                      1,024   2,048
-   1 to 6      32 + 16 + 8 + 4 + 2 + 1 504     1,008
-   7 to 15     at most 1 each          72      144
-   total                               1,600   3,200
-   ==========  ======================  ======  ==========
+   ==========  ========================  ======  ==========
+   Stages      Firings in 64 bins        Lags    Cycles
+   ==========  ========================  ======  ==========
+   0           64                        1,024   2,048
+   1 to 6      32, 16, 8, 4, 2, 1 (63)   504     1,008
+   7 to 15     at most 1 each            72      144
+   total                                 1,600   3,200
+   ==========  ========================  ======  ==========
 
 The 3,200 cycles take 78% of the 4,096 cycles of 64 bins of 64 cycles. The
 worst single bin fires all 16 stages, 136 lags or 272 cycles, which is 4.25
