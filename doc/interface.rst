@@ -322,10 +322,11 @@ later. ``UPD_SNAP`` holds the snapshot bins of the last completed update
 its switch bins, both updated when ``FLAGS.upd_done`` is set. A detector whose
 matrix is singular keeps its table, and its ``UPD_RESULT`` bit is set.
 
-The arithmetic of the update is given in the plan, section on the weight
-update. The weights of bin j satisfy, for patterns normalized to a sum of
-65536, sum over j of w_k(j) p_l(j) = 256 when k = l and 0 otherwise, within
-the rounding of the formats.
+The arithmetic of the update is given in the update arithmetic document. For
+patterns normalized to a sum of 65536, the weights satisfy sum over j of
+w_k(j) p_l(j) = 2^24 when k = l and 0 otherwise, within the rounding of the
+formats. A photon of pure species k therefore adds 1.0 (256 LSB) to the sum
+S_k on average and nothing to the other sum.
 
 9 Correlator
 ==============
