@@ -1,0 +1,8 @@
+# ============================================================================
+# conftest.py : puts the model package on the import path
+# ============================================================================
+
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
