@@ -291,7 +291,7 @@ P3 = A2 x B2, each 48-bit signed. Words 6 and 7 of a lag read 0.
 The history holds 16 words for each stage. The k-th sample of stage s since
 the last clear is kept in ``hst`` word 16 s + (k mod 16) as {B2, B1, A2, A1},
 16 bits each, with A1 in the lowest bits. A host write into the history
-counts as a sample that is not zero for the skipping of section 9.
+marks that word as not zero, so the correlator does not skip it.
 
 7.2 Number formats
 ------------------
