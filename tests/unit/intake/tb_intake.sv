@@ -211,9 +211,9 @@ module tb_intake;
     end
   end
 
-  // reads must stop at once when either reset starts
+  // reads must stop at once when any reset starts
   always @(posedge clk) begin
-    if ((fe_reset || !rst_n) && ent_valid != 2'b00) fail("entry presented during a reset");
+    if ((fe_reset || !rst_n || !dp_rst_n) && ent_valid != 2'b00) fail("entry presented during a reset");
   end
 
   // ==========================================================================
@@ -450,7 +450,7 @@ module tb_intake;
     $display("flush: strobes %0d and %0d before, %0d paired after", count0, count1, syncs[0].size());
   endtask
 
-  // entries read and dropped during the clear sequence
+  // entries wait through a data-path reset, then are dropped by the clear
   task automatic test_clear();
     all_photons = 1'b0;
     photon_permille = '{500, 300};
@@ -459,6 +459,10 @@ module tb_intake;
     ent_ready = 2'b11;
     sending = 1'b1;
     core_cycles(300);
+    @(negedge clk);
+    dp_rst_n = 1'b0;
+    core_cycles(100);
+    dp_rst_n = 1'b1;
     @(negedge clk);
     clear_active = 1'b1;
     core_cycles(512);
