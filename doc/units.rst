@@ -135,6 +135,11 @@ cycle when a reset of the ``fe_clk`` domain has completed and both FIFOs are
 empty; the photon paths and the correlator's bin queue then drop their partial
 bins.
 
+The intake presents no entry while ``dp_rst_n`` is low and in the first cycle
+after its release, because the photon paths assert ``ent_ready`` during their
+reset. The records wait in the FIFOs, and the clear sequence, which starts in
+the cycle in which the intake resumes, drops and counts them.
+
 4.2 Photon path to correlator
 -----------------------------
 
@@ -142,6 +147,17 @@ On each sync entry the photon path pushes one bin: ``push_valid`` for one
 cycle with ``push_s1[15:0]`` and ``push_s2[15:0]``, the signed saturated sums
 of the species weights over the bin's photons. Detector 0 gives A1 and A2,
 detector 1 gives B1 and B2. The correlator pairs the two streams in order.
+
+The bin queue holds 16 bins. The correlator asserts ``queue_stall[d]``, a
+register, while more than 9 entries of the queue hold a bin of detector d. A
+photon path accepts no sync entry while its stall is asserted, and goes on
+accepting the photon entries of the open bin. The margin of 7 entries covers
+the strobes that can still arrive after the fill is sampled: four in the
+photon pipeline, one in the queue's capture register and two accepted before
+the stall takes effect. Each detector has its own stall, because a stall of
+both paths on the fuller half could leave the other half empty and the queue
+could never pop. The 6-cycle limit for a bin's sums counts from the cycle in
+which its sync entry is accepted.
 
 4.3 Table switch
 ----------------
@@ -245,6 +261,7 @@ enables of its clock gates.
    in   hclr_start
    out  hclr_busy, busy, mem_active
    out  push_valid, push_s1[15:0], push_s2[15:0]
+   in   queue_stall                              (no sync entry accepted while 1)
    in   hold_en, hold_bin[15:0]
    out  bin_index[15:0], held
    in   eng_req, eng_addr[8:0]
@@ -294,6 +311,7 @@ bits 8 to 0 give the word.
    in   fe_flush, corr_en
    in   push0_valid, push0_s1[15:0], push0_s2[15:0]     (A1, A2)
    in   push1_valid, push1_s1[15:0], push1_s2[15:0]     (B1, B2)
+   out  queue_stall[1:0]                         (bit d to photon path d, registered)
    out  corr_busy, sat_evt[3:0], bin_count[31:0], mem_active
    in   bin_count_we, bin_count_wdata[31:0]      (from flcs_regs, only while idle)
    in   clear_active, clear_addr[8:0]

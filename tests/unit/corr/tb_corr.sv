@@ -44,6 +44,7 @@ module tb_corr;
   logic        push1_valid = 1'b0;
   logic [15:0] push1_s1 = '0;
   logic [15:0] push1_s2 = '0;
+  logic [1:0]  queue_stall;
   logic        corr_busy;
   logic [3:0]  sat_evt;
   logic [31:0] bin_count;
@@ -76,6 +77,7 @@ module tb_corr;
     .push1_valid     (push1_valid),
     .push1_s1        (push1_s1),
     .push1_s2        (push1_s2),
+    .queue_stall     (queue_stall),
     .corr_busy       (corr_busy),
     .sat_evt         (sat_evt),
     .bin_count       (bin_count),

@@ -7,7 +7,7 @@
 
 set -u
 
-TESTS=${*:-"forward collide saturate hold hclr sparse model:narrow model:wide"}
+TESTS=${*:-"forward collide saturate hold hclr sparse stall model:narrow model:wide"}
 WORK=${PHOTON_BUILD:-build/unit/photon}
 
 mkdir -p "$WORK"

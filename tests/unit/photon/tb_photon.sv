@@ -27,6 +27,7 @@ module tb_photon;
   logic        hclr_busy, busy, mem_active;
   logic        push_valid;
   logic [15:0] push_s1, push_s2;
+  logic        queue_stall = 1'b0;
   logic        hold_en = 1'b0;
   logic [15:0] hold_bin = '0;
   logic [15:0] bin_index;
@@ -57,7 +58,7 @@ module tb_photon;
     .clk, .dp_rst_n, .scan_en(1'b0),
     .ent_valid, .ent_sync, .ent_photon, .ent_mt, .ent_ready,
     .fe_flush, .clear_active, .clear_addr, .hclr_start, .hclr_busy, .busy, .mem_active,
-    .push_valid, .push_s1, .push_s2, .hold_en, .hold_bin, .bin_index, .held,
+    .push_valid, .push_s1, .push_s2, .queue_stall, .hold_en, .hold_bin, .bin_index, .held,
     .eng_req, .eng_addr, .eng_gnt, .eng_rvalid, .eng_rdata,
     .cpy_req, .cpy_addr, .cpy_wdata, .cpy_gnt,
     .host_req, .host_we, .host_addr, .host_wdata, .host_gnt, .host_rvalid, .host_rdata,
@@ -518,6 +519,51 @@ module tb_photon;
     if (bin_index != 1) fail("bin_index after flush");
   endtask
 
+  // queue stall toggled under traffic, then held across a strobe
+  int stalled_photons = 0;
+  int stalled_strobe_cycles = 0;
+
+  always @(posedge clk) begin
+    if (dp_rst_n && queue_stall && ent_valid) begin
+      if (ent_sync && ent_ready) fail("strobe accepted while the queue stalls");
+      if (ent_sync) stalled_strobe_cycles++;
+      if (!ent_sync && ent_photon && ent_ready) stalled_photons++;
+    end
+  end
+
+  task automatic test_stall();
+    int strobes;
+    load_weights(0, 63, 2000);
+    for (int index = 0; index < 3000; index++) begin
+      queue_entry(index % 9 == 8 || $urandom_range(40) == 0, $urandom_range(4) != 0, $urandom_range(63),
+                  $urandom_range(5) == 0 ? $urandom_range(2) : 0);
+    end
+    while (source.size() > 100) begin
+      @(negedge clk);
+      queue_stall = $urandom_range(2) == 0;
+      repeat ($urandom_range(12)) @(negedge clk);
+    end
+
+    // a long stall: the open bin drains, its strobe waits at the head
+    strobes = strobe_cycle.size();
+    queue_stall = 1'b1;
+    repeat (200) @(negedge clk);
+    if (strobe_cycle.size() != strobes) fail("strobe taken during the long stall");
+    if (source.size() == 0 || !ent_sync) fail("long stall does not hold a strobe at the head");
+    if (busy) fail("pipeline still busy after 200 stalled cycles");
+    if (push_expected.size() != 0) fail("bin accepted before the stall not pushed");
+    queue_stall = 1'b0;
+    wait_source_empty();
+    queue_entry(1'b1, 1'b0, 0, 0);
+    wait_source_empty();
+    check_pushes("stall");
+    check_histogram("stall");
+    if (stalled_photons < 100) fail($sformatf("only %0d photons taken while stalled", stalled_photons));
+    if (stalled_strobe_cycles < 300) fail($sformatf("strobes waited only %0d cycles", stalled_strobe_cycles));
+    $display("stall: %0d photons taken while stalled, strobes waited %0d cycles", stalled_photons,
+             stalled_strobe_cycles);
+  endtask
+
   // stimulus and results written by the reference model
   logic [31:0] case_weights [512];
   logic [19:0] case_entries [3000];
@@ -586,6 +632,7 @@ module tb_photon;
       "hold":     test_hold();
       "hclr":     test_hclr();
       "sparse":   test_sparse();
+      "stall":    test_stall();
       "model":    test_model();
       default:    fail({"unknown test ", test});
     endcase
