@@ -114,7 +114,10 @@ into neither, and the last free entry of each FIFO is kept for a strobe. A
 photon that finds only that entry free, or none, is lost and counted in
 ``LOST0`` or ``LOST1``. A strobe that finds no free entry in either FIFO is
 lost, with the photons of its record, and counted in ``LOST_BINS``. Losses can
-only occur while ``CTRL.run`` is 0 or the core is held in reset.
+only occur while ``CTRL.run`` is 0 or the core is held in reset, and in the
+first three ``fe_clk`` cycles after the core resumes reading a full FIFO,
+because the write side sees the freed entries through the read pointer's
+synchronizer.
 
 5 SPI slave
 ===========
