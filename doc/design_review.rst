@@ -105,6 +105,11 @@ covers it. Testbench runs are named by their ``+test`` argument.
      - high
      - Holds start at least 640 cycles apart.
      - workload (LOST counters zero with updates back to back at 20 Mcps)
+   * - DR-17
+     - After the core was stopped, a FIFO held up to 255 strobes, and the photon paths pushed those bins into the 16-entry bin queue faster than the correlator took them.
+     - high
+     - Per-detector backpressure: a path accepts no strobe entry while its half of the queue holds more than 9 bins.
+     - overflow (core stopped for 15 us at 20 and 5 Mcps, queue assertion)
 
 2 Status
 ========

@@ -177,6 +177,12 @@ After a hold the paths push the buffered bins within about 220 cycles while
 the correlator works at 78% load, so the backlog shrinks again within about
 40 bins.
 
+The FIFOs can hold far more bins than the queue when the core has been
+stopped, up to 255 strobes of nearly empty bins. Each path therefore accepts
+no strobe entry while its half of the queue holds more than 9 bins. The
+margin of 7 covers the four strobes in the photon pipeline, one in the
+queue's capture register and two accepted before the stall takes effect.
+
 4 Table switch and snapshot
 ===========================
 
