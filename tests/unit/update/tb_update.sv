@@ -14,7 +14,9 @@ module tb_update #(
   localparam string CASE_DIR   = "tests/cases/update";
 
   logic clk   = 1'b0;
-  logic rst_n = 1'b1;
+  // Reset is low from time zero, as at power-up, so that no falling edge
+  // resets the flops behind the engine clock gate.
+  logic rst_n = 1'b0;
   int   errors = 0;
 
   always #4.1665 clk = ~clk;
@@ -496,7 +498,6 @@ module tb_update #(
 
     u_path0.start_index = 16'hFFE8;
     u_path1.start_index = 16'hFFE7;
-    #1ns rst_n = 1'b0;
     repeat (10) @(posedge clk);
     rst_n <= 1'b1;
     repeat (5) @(posedge clk);
