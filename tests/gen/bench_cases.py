@@ -441,12 +441,14 @@ def review():
     quiet_bins = case.segment(strobes(40))
 
     # (a) detector 0 dark, strobes 60 us apart, photons on after the last
-    # strobe while the table is copied
+    # strobe while the table is copied. The photons stop 60 records after
+    # that strobe, inside the front-end reset, because records after the
+    # reset's release would open a bin whose start depends on its timing.
     sync_at = (100, 3100, 6100)
     photons = arrivals(generator, 20, 6600)
     dark = []
     for cycle in range(6600):
-        valid = 2 if cycle in photons else 0
+        valid = 2 if cycle in photons and cycle < sync_at[2] + 60 else 0
         dark.append(record(int(cycle in sync_at), valid, 0, draws[1].draw() if valid else 0))
     case.segment(dark)
 
