@@ -1,0 +1,178 @@
+# ============================================================================
+# measure.mk : the project's own measurements and their bad inputs
+# ============================================================================
+
+MEASURE_DIR        ?= $(BUILD)/measure
+MEASURE_THREADS    ?= 4
+MEASURE_SEED       ?= 1
+MEASURE_CASES       = tests/cases/measure
+MEASURE_SCRIPTS     = scripts/measure
+
+MEASURE_LIBERTY     = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                      $(KIT_REF)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+
+# Power is read at the typical corner, as sign-off reads the workload.
+POWER_LIBERTY       = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                      $(KIT_REF)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+                      $(foreach m,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
+POWER_RC            = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+POWER_RUNS          = workload idle partial
+POWER_LONGEST_US   ?= 400
+
+# ---------------------------------------------------------------- netlists
+# The last layout database that the flow has saved is copied, with its SPEF
+# and the scan chain record, and the final netlist is written from the
+# copy. Every measurement then reads one consistent set, even while the
+# flow rewrites its own files.
+SYNTH_NETLIST       = $(SYNTH_DIR)/$(TOP).v
+FINAL_STAGES        = 6_final 5_route 4_cts 3_place
+FINAL_STAGE        ?= $(or $(firstword $(foreach s,$(FINAL_STAGES),$(if $(wildcard $(FLOW_DIR)/$(s).odb),$(s)))),none)
+FINAL_DIR           = $(MEASURE_DIR)/final
+FINAL_NETLIST       = $(FINAL_DIR)/$(FINAL_STAGE).v
+FINAL_DB            = $(FINAL_DIR)/$(FINAL_STAGE).odb
+FINAL_CHAINS        = $(FINAL_DIR)/$(FINAL_STAGE).chains
+SCAN_CHAINS        ?= $(FLOW_DIR)/scan_chains.txt
+
+# ---------------------------------------------------------------- tools
+MEASURE_PNR         = laypnr -no_splash -threads $(MEASURE_THREADS) -exit
+MEASURE_SIM         = poppy sim -nospecify +define+FUNCTIONAL --seed $(MEASURE_SEED) \
+                      --threads $(MEASURE_THREADS) --build-threads $(MEASURE_THREADS)
+MEASURE_PY          = python3 -B $(MEASURE_SCRIPTS)
+
+# The kit's pad models declare the pad pin inout, so ring_cells.sv stands
+# in for the ring.
+CELL_MODELS         = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                      $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                      $(MEASURE_SCRIPTS)/ring_cells.sv
+SRAM_CORES          = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                      $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+SRAM_MODELS         = $(SRAM_CORES) $(foreach m,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(m).v)
+STUCK_MACRO         = RM_IHPSG13_1P_256x64_c2_bm_bist
+STUCK_MODELS        = $(SRAM_CORES) $(MEASURE_CASES)/bist_stuck_macro.v \
+                      $(foreach m,$(filter-out $(STUCK_MACRO),$(SRAM_MACROS)),$(KIT_REF)/sg13g2_sram/verilog/$(m).v)
+SPI_HOST            = tb/flcs_tb_pkg.sv tb/flcs_tb_spi.sv
+BENCH_FILES         = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
+
+VERDICT             = $(MEASURE_PY)/verdict.py
+GATING              = $(MEASURE_PY)/gated_flops.py --liberty $(MEASURE_LIBERTY)
+EDIT                = $(MEASURE_PY)/netlist_edit.py --liberty $(MEASURE_LIBERTY)
+
+xcheck_sim = $(MEASURE_SIM) --top xcheck_tb $(CELL_MODELS) $(SRAM_MODELS) $(SPI_HOST) $(MEASURE_SCRIPTS)/xcheck_tb.sv $(1)
+bist_sim   = $(MEASURE_SIM) --top bist_tb $(CELL_MODELS) $(2) $(SPI_HOST) $(MEASURE_SCRIPTS)/bist_tb.sv $(1)
+scan_sim   = $(MEASURE_SIM) --top scan_tb $(CELL_MODELS) $(SRAM_MODELS) $(MEASURE_SCRIPTS)/scan_tb.sv -f $(2) $(1)
+bench_sim  = $(MEASURE_SIM) --top flcs_tb -I. $(CELL_MODELS) $(SRAM_MODELS) $(BENCH_FILES) +test=$(2) $(1)
+
+.PHONY: measure measure-gating measure-xcheck measure-bist measure-scan measure-power \
+        measure-final test-measure
+
+measure: measure-gating measure-xcheck measure-bist measure-scan measure-power
+
+# ---------------------------------------------------------------- final netlist
+measure-final: $(FINAL_NETLIST)
+
+$(FINAL_DIR)/none.v:
+	@echo "MEASURE FAIL: no layout database in $(FLOW_DIR)"; exit 1
+
+$(FINAL_DIR)/%.v: $(FLOW_DIR)/%.odb $(MEASURE_SCRIPTS)/write_netlist.tcl
+	mkdir -p $(@D)
+	rm -f $(@D)/$*.*
+	cp $< $(@D)/$*.odb
+	$(if $(wildcard $(FLOW_DIR)/$*.spef),cp $(FLOW_DIR)/$*.spef $(@D)/$*.spef)
+	$(if $(wildcard $(SCAN_CHAINS)),cp $(SCAN_CHAINS) $(@D)/$*.chains)
+	env NETLIST_DB=$(@D)/$*.odb NETLIST_OUT=$@ $(MEASURE_PNR) $(MEASURE_SCRIPTS)/write_netlist.tcl \
+	    > $(@D)/$*.log 2>&1 || (tail -5 $(@D)/$*.log; exit 1)
+
+# ---------------------------------------------------------------- gated flops
+measure-gating: $(SYNTH_NETLIST) $(FINAL_NETLIST)
+	mkdir -p $(MEASURE_DIR)
+	status=0; \
+	$(GATING) --netlist $(SYNTH_NETLIST) --report $(MEASURE_DIR)/gating_synth.rpt || status=1; \
+	$(GATING) --netlist $(FINAL_NETLIST) --report $(MEASURE_DIR)/gating_$(FINAL_STAGE).rpt || status=1; \
+	exit $$status
+
+# ---------------------------------------------------------------- four states
+measure-xcheck: $(SYNTH_NETLIST) $(FINAL_NETLIST)
+	mkdir -p $(MEASURE_DIR)/xcheck
+	status=0; \
+	$(VERDICT) --name xcheck --label synth --log $(MEASURE_DIR)/xcheck/synth.log -- \
+	    $(call xcheck_sim,$(SYNTH_NETLIST)) || status=1; \
+	$(VERDICT) --name xcheck --label $(FINAL_STAGE) --log $(MEASURE_DIR)/xcheck/$(FINAL_STAGE).log -- \
+	    $(call xcheck_sim,$(FINAL_NETLIST)) || status=1; \
+	exit $$status
+
+# ---------------------------------------------------------------- memory BIST
+measure-bist: $(SYNTH_NETLIST) $(FINAL_NETLIST)
+	mkdir -p $(MEASURE_DIR)/bist
+	status=0; \
+	$(VERDICT) --name bist --label synth --log $(MEASURE_DIR)/bist/synth.log -- \
+	    $(call bist_sim,$(SYNTH_NETLIST),$(SRAM_MODELS)) || status=1; \
+	$(VERDICT) --name bist --label $(FINAL_STAGE) --log $(MEASURE_DIR)/bist/$(FINAL_STAGE).log -- \
+	    $(call bist_sim,$(FINAL_NETLIST),$(SRAM_MODELS)) || status=1; \
+	exit $$status
+
+# ---------------------------------------------------------------- scan shift
+measure-scan: $(FINAL_NETLIST)
+	mkdir -p $(MEASURE_DIR)/scan
+	$(MEASURE_PY)/scan_lengths.py --chains $(FINAL_CHAINS) --netlist $(FINAL_NETLIST) \
+	    --liberty $(MEASURE_LIBERTY) --output $(MEASURE_DIR)/scan/chains.f
+	$(VERDICT) --name scan --label $(FINAL_STAGE) --log $(MEASURE_DIR)/scan/$(FINAL_STAGE).log -- \
+	    $(call scan_sim,$(FINAL_NETLIST),$(MEASURE_DIR)/scan/chains.f)
+
+# ---------------------------------------------------------------- power
+# Each run goes twice on the final netlist: once whole, which gives the
+# window from its FIGURE lines and must pass, and once with the activity
+# recorded from the window's start. That run is stopped at the window's end,
+# so the simulator's exit status is not read; a short or missing activity
+# file fails the pin conversion instead. A failing bench run still yields
+# its figure, and the summary then fails.
+measure-power: $(FINAL_NETLIST)
+	mkdir -p $(MEASURE_DIR)/power
+	for run in $(POWER_RUNS); do \
+	    dir=$(MEASURE_DIR)/power/$$run; mkdir -p $$dir; \
+	    $(call bench_sim,$(FINAL_NETLIST),$$run) > $$dir/bench.log 2>&1; \
+	    $(MEASURE_PY)/power_window.py --log $$dir/bench.log --run $$run \
+	        --longest-us $(POWER_LONGEST_US) --output $$dir/window.txt || exit 1; \
+	    $(call bench_sim,$(FINAL_NETLIST),$$run) --activity $$dir/nets.saif \
+	        --activity-from $$(sed -n 1p $$dir/window.txt) -timeout $$(sed -n 2p $$dir/window.txt) \
+	        > $$dir/activity.log 2>&1; \
+	    $(MEASURE_PY)/saif_pins.py --saif $$dir/nets.saif --scope flcs_tb/dut --netlist $(FINAL_NETLIST) \
+	        --window $$dir/window.txt --output $$dir/pins.saif || exit 1; \
+	    env POWER_LIBERTY="$(POWER_LIBERTY)" POWER_DB=$(FINAL_DB) POWER_SDC=$(SDC_FUNC) \
+	        POWER_SPEF="$(wildcard $(FINAL_DIR)/$(FINAL_STAGE).spef)" POWER_RC=$(POWER_RC) POWER_SAIF=$$dir/pins.saif \
+	        POWER_SCOPE=flcs_tb/dut $(MEASURE_PNR) $(MEASURE_SCRIPTS)/power.tcl > $$dir/power.log 2>&1 \
+	        || { tail -5 $$dir/power.log; exit 1; }; \
+	done
+	$(MEASURE_PY)/power_summary.py --full $(MEASURE_DIR)/power/workload/power.log \
+	    --idle $(MEASURE_DIR)/power/idle/power.log --partial $(MEASURE_DIR)/power/partial/power.log \
+	    --windows $(foreach run,$(POWER_RUNS),$(MEASURE_DIR)/power/$(run)/window.txt) \
+	    --saifs $(foreach run,$(POWER_RUNS),$(MEASURE_DIR)/power/$(run)/nets.saif) --netlist $(FINAL_NETLIST) \
+	    --source "$(FINAL_STAGE), windows of at most $(POWER_LONGEST_US) us" \
+	    --report $(MEASURE_DIR)/power/summary.rpt
+
+# ---------------------------------------------------------------- bad inputs
+# Each measurement must fail on its bad input for the stated reason.
+test-measure: $(SYNTH_NETLIST) $(FINAL_NETLIST)
+	mkdir -p $(MEASURE_DIR)/test
+	$(VERDICT) --name gating --expect fail --reason "40.00 % of 10 flops" --log $(MEASURE_DIR)/test/gating_low.log -- \
+	    $(GATING) --netlist $(MEASURE_CASES)/gating_low.v
+	$(VERDICT) --name gating --expect fail --reason "cannot read" --log $(MEASURE_DIR)/test/gating_broken.log -- \
+	    $(GATING) --netlist $(MEASURE_CASES)/gating_broken.v
+	$(VERDICT) --name gating --label gating_high.v --log $(MEASURE_DIR)/test/gating_high.log -- \
+	    $(GATING) --netlist $(MEASURE_CASES)/gating_high.v
+	$(EDIT) --netlist $(SYNTH_NETLIST) --edit $(MEASURE_CASES)/xcheck_unreset.edit \
+	    --output $(MEASURE_DIR)/test/unreset.v
+	$(VERDICT) --name xcheck --expect fail --reason "unknown after reset: irq;" --log $(MEASURE_DIR)/test/xcheck.log -- \
+	    $(call xcheck_sim,$(MEASURE_DIR)/test/unreset.v)
+	$(VERDICT) --name bist --expect fail --reason "failing macros: acc0 acc1 acc2 hst," --log $(MEASURE_DIR)/test/bist.log -- \
+	    $(call bist_sim,$(SYNTH_NETLIST),$(STUCK_MODELS))
+	$(EDIT) --netlist $(FINAL_NETLIST) --edit $(MEASURE_CASES)/scan_cut.edit --output $(MEASURE_DIR)/test/cut.v
+	$(MEASURE_PY)/scan_lengths.py --chains $(FINAL_CHAINS) --netlist $(MEASURE_DIR)/test/cut.v \
+	    --liberty $(MEASURE_LIBERTY) --output $(MEASURE_DIR)/test/chains.f
+	$(VERDICT) --name scan --expect fail --reason "latency on.* chain 0\b" --log $(MEASURE_DIR)/test/scan.log -- \
+	    $(call scan_sim,$(MEASURE_DIR)/test/cut.v,$(MEASURE_DIR)/test/chains.f)
+	$(VERDICT) --name power --expect fail --reason "; idle 40.0 % > 15 %" --log $(MEASURE_DIR)/test/power.log -- \
+	    $(MEASURE_PY)/power_summary.py --full $(MEASURE_CASES)/power_full.rpt \
+	    --idle $(MEASURE_CASES)/power_idle_busy.rpt --partial $(MEASURE_CASES)/power_partial.rpt
+	$(VERDICT) --name power --expect fail --reason "cannot read" --log $(MEASURE_DIR)/test/power_missing.log -- \
+	    $(MEASURE_PY)/power_summary.py --full $(MEASURE_CASES)/power_full.rpt \
+	    --idle $(MEASURE_DIR)/test/absent.rpt --partial $(MEASURE_CASES)/power_partial.rpt
