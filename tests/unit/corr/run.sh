@@ -2,7 +2,8 @@
 # ============================================================================
 # run.sh : builds and runs the correlator unit test cases
 # ============================================================================
-# Usage, from the repository root: tests/unit/corr/run.sh [verilator|poppy] [CASE ...]
+# Usage, from the repository root: tests/unit/corr/run.sh [verilator|four-state] [CASE ...]
+# The four-state simulator's command comes from FOUR_STATE_SIM (tools/tools.mk).
 
 set -u
 
@@ -29,7 +30,7 @@ for name in $CASES; do
   if [ "$SIMULATOR" = verilator ]; then
     "$WORK/obj/tb_corr" +case="$name" +verilator+error+limit+100 > "$log" 2>&1
   else
-    poppy sim -f "$WORK/files.f" --top tb_corr --seed 1 --threads 4 +case="$name" > "$log" 2>&1
+    ${FOUR_STATE_SIM:?set by tools/tools.mk} -f "$WORK/files.f" --top tb_corr +case="$name" > "$log" 2>&1
   fi
   if grep -qx "BENCH PASS" "$log" && ! grep -q "BENCH FAIL\|%Error" "$log"; then
     passed=$((passed + 1))

@@ -1,0 +1,89 @@
+# ============================================================================
+# backend.mk : clock tree, routing, final views, ECO and GDS targets
+# ============================================================================
+
+PLATFORM_DIR    = $(FLOW_HOME)/platforms/ihp-sg13g2
+KLAYOUT_PATH    = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+DB_RUN         ?= openroad -no_splash -threads $(THREADS) -exit
+KLAYOUT_RUN    ?= env KLAYOUT_PATH=$(KLAYOUT_PATH) PDK=ihp-sg13g2 klayout -n sg13g2 -zz
+
+# stop: no detailed route over global-route overflow (the rule)
+# accept: route anyway, for a diagnostic layout that cannot pass sign-off
+ROUTE_OVERFLOW ?= stop
+export ROUTE_OVERFLOW
+
+# ---------------------------------------------------------------- views
+SRAM_LEFS       = $(foreach m,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lef/$(m).lef)
+GDS_LEFS        = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+                  $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+                  $(KIT_REF)/sg13g2_io/lef/sg13g2_io.lef \
+                  $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+                  $(SRAM_LEFS)
+GDS_CELLS       = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                  $(KIT_REF)/sg13g2_io/gds/sg13g2_io.gds \
+                  $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
+                  $(foreach m,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/gds/$(m).gds)
+
+BACKEND_COMMON  = flow/settings.tcl flow/corners.tcl
+
+.PHONY: cts route final eco export gds picture-final congestion-map
+
+# ---------------------------------------------------------------- stages
+cts: $(FLOW_DIR)/4_cts.odb
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb flow/cts.tcl $(BACKEND_COMMON)
+	$(PNR_RUN) -log $(FLOW_DIR)/4_cts.log flow/cts.tcl > /dev/null
+	$(check_stage_log) $(FLOW_DIR)/4_cts.log
+
+route: $(FLOW_DIR)/5_route.odb
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/4_cts.odb flow/route.tcl flow/fill.tcl $(BACKEND_COMMON)
+	$(PNR_RUN) -log $(FLOW_DIR)/5_route.log flow/route.tcl > /dev/null || \
+	    (python3 flow/congestion_map.py --report $(FLOW_DIR)/reports/congestion.rpt \
+	        --def $(FLOW_DIR)/4_cts.def --lef $(SRAM_LEFS) \
+	        --output $(FLOW_DIR)/congestion.png; tail -5 $(FLOW_DIR)/5_route.log; exit 1)
+	$(check_stage_log) $(FLOW_DIR)/5_route.log
+
+final: $(FLOW_DIR)/6_final.odb
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_route.odb flow/final.tcl $(BACKEND_COMMON)
+	$(PNR_RUN) -log $(FLOW_DIR)/6_final.log flow/final.tcl > /dev/null
+	$(check_stage_log) $(FLOW_DIR)/6_final.log
+
+# The ECO repairs the final database and its result is checked and
+# written out again by the final stage, as 7_final.
+eco: $(FLOW_DIR)/7_final.odb
+
+$(FLOW_DIR)/7_final.odb: $(FLOW_DIR)/6_final.odb flow/eco.tcl flow/fill.tcl flow/final.tcl $(BACKEND_COMMON)
+	$(PNR_RUN) -log $(FLOW_DIR)/7_eco.log flow/eco.tcl > /dev/null
+	$(check_stage_log) $(FLOW_DIR)/7_eco.log
+	env FINAL_SOURCE=7_eco FINAL_STAGE=7_final $(PNR_RUN) -log $(FLOW_DIR)/7_final.log flow/final.tcl > /dev/null
+	$(check_stage_log) $(FLOW_DIR)/7_final.log
+
+# ---------------------------------------------------------------- hand-off
+export: $(FLOW_DIR)/final.odb
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/7_final.odb flow/export.tcl
+	env EXPORT_STAGE=7_final $(DB_RUN) flow/export.tcl > $(FLOW_DIR)/export.log 2>&1 || \
+	    (tail -5 $(FLOW_DIR)/export.log; exit 1)
+
+gds: $(FLOW_DIR)/final.gds
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
+	$(KLAYOUT_RUN) -r flow/gds.py \
+	    -rd def_file=$(FLOW_DIR)/final.def \
+	    -rd out_file=$@ \
+	    -rd "lef_files=$(GDS_LEFS)" \
+	    -rd "gds_files=$(GDS_CELLS)" \
+	    -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
+	    > $(FLOW_DIR)/gds.log 2>&1 || (tail -5 $(FLOW_DIR)/gds.log; exit 1)
+	grep "^GDS" $(FLOW_DIR)/gds.log
+
+# ---------------------------------------------------------------- pictures
+picture-final: $(FLOW_DIR)/7_final.odb
+	env PICTURE_STAGE=7_final PICTURE_FILE=runs/flcs_final.png $(PICTURE_RUN) flow/picture.tcl \
+	    > $(FLOW_DIR)/picture_final.log 2>&1
+
+congestion-map: $(FLOW_DIR)/4_cts.odb
+	python3 flow/congestion_map.py --report $(FLOW_DIR)/reports/congestion.rpt \
+	    --def $(FLOW_DIR)/4_cts.def --lef $(SRAM_LEFS) --output $(FLOW_DIR)/congestion.png
