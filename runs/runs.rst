@@ -1,0 +1,58 @@
+..
+   ===========================================================================
+   runs.rst : table of flow runs and their records
+   ===========================================================================
+
+====================
+Baudette-FLCS runs
+====================
+
+1 Runs
+======
+
+Each run of the flow that decided something is listed in the following table,
+with the record that describes it. Timing is at the slow corner in the
+functional mode on placement parasitics with ideal clocks, so hold is before
+any hold repair. Overflow is that of a global route with the routing stage's
+layer cuts, where one was run. Area is the placed standard-cell area, and
+utilization counts cells and macros over the core, the keep-out included.
+
+.. table:: Runs
+
+   ====  =====================  ==========  ======  =======  ======  ========  ===  ==========  =====
+   Run   Record                 Stage       WNS     TNS      Hold    Overflow  DRC  Cells       Util
+                                reached     (ns)    (ns)     (ns)    (tracks)       (um2)       (%)
+   ====  =====================  ==========  ======  =======  ======  ========  ===  ==========  =====
+   S1    multipliers.rst        synthesis   --      --       --      --        --   --          --
+   F1    floorplan_grid.rst     floorplan   --      --       --      --        --   --          --
+   P1    placement.rst          placement   -0.844  -64.419  -0.661  --        --   1,682,232   50.44
+   P2    placement.rst          placement   -0.087  -3.951   -0.698  --        --   1,678,864   50.38
+   E1    early_signoff.rst      placement   --      --       --      --        --   --          --
+   P3    placement.rst          placement   +0.043  0.000    -0.708  --        --   1,680,753   50.43
+   E2    early_signoff.rst      placement   --      --       --      --        --   --          --
+   P4    placement.rst          placement   +0.051  0.000    -0.657  268,554   --   1,663,355   50.66
+   P5    placement.rst          placement   +0.140  0.000    -0.696  --        --   1,529,895   50.68
+   P6    placement.rst          placement   +0.108  0.000    -0.669  63,852    --   1,643,320   50.26
+   Q5    equivalence.rst        placement   --      --       --      --        --   --          --
+   Q6    equivalence.rst        synthesis   --      --       --      --        --   --          --
+   P7    placement.rst          placement   +0.121  0.000    -0.663  219,929   --   1,655,357   50.50
+   E3    early_signoff.rst      placement   --      --       --      --        --   --          --
+   P8    scan_chains.rst        placement   -0.293  -16.526  -0.631  1,345     --   1,630,815   51.38
+   P9    placement.rst          placement   -0.022  -0.241   -0.640  607       --   1,642,351   51.55
+   P10   placement.rst          placement   -0.075  -2.917   -0.616  701       --   1,510,631   51.59
+   P11   placement.rst          placement   -0.292  -15.852  -0.639  2,221     --   1,644,525   51.44
+   P12   placement.rst          placement   +0.155  0.000    -0.633  925       --   1,514,921   51.68
+   E4    early_signoff.rst      placement   --      --       --      --        --   --          --
+   Q7    equivalence.rst        placement   --      --       --      --        --   --          --
+   ====  =====================  ==========  ======  =======  ======  ========  ===  ==========  =====
+
+No run of this table reached detailed routing, so no DRC count exists. S1
+sized ``UPDATE_MULTIPLIERS``, F1 fixed the macro grid, P2 added setup repair
+to placement, E1 moved the layout to the platform's LEF views, P6 moved
+``pat`` to the south edge and opened the correlator corridor, and Q5 and Q6
+proved the placed and synthesized netlists of the same RTL equal to it.
+
+P8 put the scan chains in row order, which removed nearly all of the global
+route overflow, and brought ``pat`` back to the centre. P11 is the last run,
+made by ``make ci-flow``, which rebuilt every stage of the flow, and its layout
+is shown in ``flcs_place.png``.
