@@ -48,7 +48,22 @@ and internal buses are given in the unit boundaries document.
 ``UPDATE_MULTIPLIERS`` sets the number of pipelined 32x32 multipliers of the
 update engine (1 to 4). It is chosen at the first full synthesis to bring the
 core nearest 32,000 cells. The counts for each value tried are recorded in the
-run records.
+run records, and the value is 1. Each multiplier adds about 9,500 cells, and
+even at 1 the netlist holds about 75,000 cells, so no value comes near the
+planned size (section 2.1).
+
+2.1 Size against the plan
+-------------------------
+
+The plan's estimate of 32,000 cells left out most of the logic around the
+memories. The synthesized netlist at one multiplier holds about 14,300
+registers against the plan's 11,000, and about 17,800 of its cells are the
+enable multiplexers of registers without a clock gate, since the kit has no
+flip-flop with an enable pin. The largest units are the update engine (about
+21,000 cells at one multiplier), the correlator (about 18,700 with its bin
+queue and pending half samples in flops) and the intake (about 14,000, most of
+it the 5,632 FIFO flops and their read multiplexers). The count stays within
+the locked ceiling of 1.5 times 64,000 cells.
 
 3 Data path
 ===========
@@ -60,10 +75,22 @@ The front end writes at most one record per ``fe_clk`` cycle (20 ns), so a
 FIFO fills at no more than 50 M entries/s. The core reads one entry per cycle
 (120 M entries/s) whenever the photon paths are not held.
 
+The write side decides on the admission of a record in the ``fe_clk`` cycle
+after the pad registers and writes the record into the storage one cycle
+later. The write pointer that the core sees moves on that second edge, so a
+record reaches the FIFO head one ``fe_clk`` cycle later than a direct write
+would bring it. The extra cycle keeps the storage decode off the admission
+path, which runs at the 8.333 ns period in ``capture``. The 6-cycle limit for
+a bin's sums counts from the FIFO exit, so the extra cycle does not enter it.
+The admission compares the fill with the synchronized read pointer directly,
+so the loss window after a full FIFO resumes stays at three ``fe_clk``
+cycles.
+
 The photon paths are held for the histogram snapshot and for the table switch
 of each detector (section 4). Each hold lasts at most 520 cycles (4.33 us),
 which is 512 copy cycles plus the host accesses that one SPI transfer can make
-meanwhile. The FIFO depth follows from the longest hold:
+meanwhile. An admitted record holds its entry from admission, so the write
+register adds one entry. The FIFO depth follows from the longest hold:
 
 .. table:: FIFO depth
 
@@ -72,10 +99,11 @@ meanwhile. The FIFO depth follows from the longest hold:
    ====================================  ===============
    records during a 520-cycle hold       217
    synchronizer and read pipeline        4
+   write register                        1
    kept for a strobe                     1
-   total needed                          222
+   total needed                          223
    depth                                 256
-   margin                                34
+   margin                                33
    ====================================  ===============
 
 After a hold the FIFO drains at 1 - 50/120 = 0.58 entries a cycle at the

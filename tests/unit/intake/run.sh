@@ -6,7 +6,7 @@
 
 set -u
 
-TESTS=${*:-"order order20 overflow20 overflow5 resets flush clear"}
+TESTS=${*:-"order order20 overflow20 overflow5 resets flush clear resume"}
 PHASES=${INTAKE_PHASES:-"0 5100 11700"}
 WORK=${INTAKE_BUILD:-build/unit/intake}
 

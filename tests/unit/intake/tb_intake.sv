@@ -450,6 +450,52 @@ module tb_intake;
     $display("flush: strobes %0d and %0d before, %0d paired after", count0, count1, syncs[0].size());
   endtask
 
+  // losses after a full FIFO resumes end within three fe_clk cycles
+  bit resume_started = 1'b0;
+  int resume_fe_edges = 0;
+  int resume_losses = 0;
+  int resume_last_loss = 0;
+
+  always @(posedge clk) begin
+    if (run && ent_valid != 2'b00 && ent_ready != 2'b00) resume_started <= 1'b1;
+  end
+
+  always @(posedge fe_clk) begin
+    if (resume_started) resume_fe_edges++;
+  end
+
+  // sampled mid-cycle, for the admission at the next edge
+  always @(negedge fe_clk) begin
+    if (resume_started && dut.fe_writing && (dut.photon_lost != 2'b00 || dut.strobe_lost)) begin
+      resume_losses++;
+      resume_last_loss = resume_fe_edges + 1;
+    end
+  end
+
+  task automatic test_resume();
+    run = 1'b1;
+    ent_ready = 2'b11;
+    core_cycles(20);
+    run = 1'b0;
+    core_cycles(20);
+    all_photons = 1'b1;
+    strobe_period = 27;
+    sending = 1'b1;
+    #15us;
+    if (lost0 == 0 || lost1 == 0) fail("resume case not set up, no photon lost");
+    @(negedge clk);
+    skip_allowed_below = record_count + 6;
+    run = 1'b1;
+    core_cycles(2000);
+    sending = 1'b0;
+    drain(2000);
+    expect_drained("resume");
+    expect_paired("resume");
+    if (resume_losses < 2) fail($sformatf("%0d losses after the resume, the FIFO was not full", resume_losses));
+    if (resume_last_loss > 3) fail($sformatf("loss at fe_clk edge %0d after the resume", resume_last_loss));
+    $display("resume: %0d losses, the last at fe_clk edge %0d", resume_losses, resume_last_loss);
+  endtask
+
   // entries wait through a data-path reset, then are dropped by the clear
   task automatic test_clear();
     all_photons = 1'b0;
@@ -498,6 +544,7 @@ module tb_intake;
       "resets":     test_resets();
       "flush":      test_flush();
       "clear":      test_clear();
+      "resume":     test_resume();
       default:      fail({"unknown test ", test});
     endcase
     if (errors == 0) $display("BENCH PASS");
