@@ -178,10 +178,11 @@ for each.
 
 In ``shift`` and ``capture`` all domains run on ``clk_core``, so the same
 paths are timed as single-cycle paths, and only ``rst_n`` keeps its bound.
-There ``rst_n`` also reaches data pins through logic that reads the reset
-outputs of ``flcs_clkrst`` (the register file refuses memory accesses during
-the data-path reset, for example), and these paths must meet the same 8.0 ns.
-The layout flow times ``func`` alone, so they are checked by sign-off only.
+There ``rst_n`` reaches only reset pins, through the bypass multiplexers of
+``flcs_clkrst``, because the register file reads a registered copy of the
+data-path state rather than the reset net. The recovery checks of those pins
+must meet the same 8.0 ns. The layout flow times ``func`` alone, so they are
+checked by sign-off only.
 
 The structure behind each bound is listed in the sign-off configuration as a
 crossing with its scheme, as the following table gives. The crossing check
