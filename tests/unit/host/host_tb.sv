@@ -10,14 +10,15 @@ module host_tb;
   // Clocks and pins
   // ==========================================================================
 
-  logic clk_core  = 1'b0;
-  logic fe_clk    = 1'b0;
-  logic spi_sck   = 1'b0;
-  logic spi_csn   = 1'b1;
-  logic spi_mosi  = 1'b0;
-  logic rst_n     = 1'b1;
-  logic test_mode = 1'b0;
-  logic scan_en   = 1'b0;
+  logic clk_core     = 1'b0;
+  logic fe_clk       = 1'b0;
+  logic spi_sck      = 1'b0;
+  logic spi_csn      = 1'b1;
+  logic spi_csn_core = 1'b1;
+  logic spi_mosi     = 1'b0;
+  logic rst_n        = 1'b1;
+  logic test_mode    = 1'b0;
+  logic scan_en      = 1'b0;
 
   always #4.1665 clk_core = ~clk_core;
   always #10     fe_clk   = ~fe_clk;
@@ -106,7 +107,7 @@ module host_tb;
   );
 
   flcs_spi u_spi (
-    .spi_sck (spi_sck_int), .spi_csn, .spi_mosi, .spi_rst_n, .test_mode, .spi_miso,
+    .spi_sck (spi_sck_int), .spi_csn (spi_csn_core), .spi_mosi, .spi_rst_n, .test_mode, .spi_miso,
     .req_toggle, .req_we, .req_addr, .req_wdata, .rsp_rdata
   );
 
@@ -294,6 +295,14 @@ module host_tb;
   real miso_delay = 1.3;
   logic miso_board = 1'b0;
 
+  // csn_path_delay stands for the pad, the wire and the reset tree between
+  // the spi_csn pin and the frame flops.
+  real csn_path_delay = 0.0;
+
+  always @(spi_csn) begin
+    spi_csn_core <= #(csn_path_delay) spi_csn;
+  end
+
   // The board sees MISO through the pad and wire delay, at least the 1.3 ns
   // hold that the host needs.
   always @(spi_miso) begin
@@ -305,6 +314,20 @@ module host_tb;
 
   logic [31:0] read_words [$];
   int          miso_stray = 0;
+
+  // MISO while spi_csn is high
+  always @(spi_miso) begin
+    if (spi_miso === 1'b1 && spi_csn_core === 1'b1) begin
+      check(0, "MISO rose while spi_csn is high");
+    end
+  end
+
+  always @(posedge spi_csn_core) begin
+    #0.5;
+    if (spi_csn_core === 1'b1) begin
+      check(spi_miso === 1'b0, "MISO not 0 after spi_csn rose");
+    end
+  end
 
   // One frame: command, address, then data words (writes) or 8 turnaround
   // clocks and data words (reads). A cut frame ends after cut_edges clocks.
@@ -461,8 +484,10 @@ module host_tb;
     logic [15:0] address;
     logic [8:0]  offset_a;
     logic [8:0]  offset_b;
+    real         csn_saved;
 
     base = 12'(phase * 24 + 16);
+    csn_saved = csn_delay;
 
     // register write and read back
     align_phase(phase, phases);
@@ -513,7 +538,7 @@ module host_tb;
     check(u_bus_p1.writes == writes_before + 1, $sformatf("single write gave %0d writes", u_bus_p1.writes - writes_before));
     check(u_bus_p1.last_write_addr == 12'h200 + base && u_bus_p1.last_write_data == value, "single write address and data");
     check(u_bus_p1.memory[12'h200 + base + 1] == 32'h0BAD_0BAD, "no write at address + 1");
-    csn_delay = 1.0;
+    csn_delay = csn_saved;
 
     // a burst of reads across registers
     align_phase(phase, phases);
@@ -583,17 +608,27 @@ module host_tb;
     check(status[0] === 1'b1, "status[0] shows ready");
 
     // --------------------------------------------------------- frame checks
-    for (int rate = 0; rate < 2; rate++) begin
-      sck_period = (rate == 0) ? 50.0 : 130.0;
+    // Setups 2 to 4 drop spi_csn with the first bit 22 ns after a falling
+    // edge, 3 ns before the first rising edge, and release the frame reset
+    // 0, 6 or 25 ns later, the last just before the next falling edge.
+    for (int setup = 0; setup < 5; setup++) begin
+      sck_period     = (setup == 1) ? 130.0 : 50.0;
+      csn_delay      = (setup < 2) ? 1.0 : 22.0;
+      csn_path_delay = (setup == 3) ? 6.0 : (setup == 4) ? 25.0 : 0.0;
       for (int phase = 0; phase < 8; phase++) begin
         mosi_delay = (phase % 2 == 0) ? 2.0 : 21.5;
         miso_delay = (phase % 4 < 2) ? 1.3 : 29.0;
-        if (rate == 1) begin
+        if (setup == 1) begin
           mosi_delay = mosi_delay * 2.0;
+        end else if (setup >= 2) begin
+          mosi_delay = 22.0;
         end
         frame_suite(phase, 8);
       end
     end
+    csn_delay      = 1.0;
+    csn_path_delay = 0.0;
+
     sck_period = 50.0;
     mosi_delay = 5.0;
     miso_delay = 1.3;
