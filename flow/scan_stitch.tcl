@@ -37,6 +37,27 @@ proc clock_root {net} {
     return $root
 }
 
+# The edge: an odd number of inverters between the root and the flop.
+proc clock_inverted {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_inv_* $master]} {
+            return [expr {1 - [clock_inverted [[$inst findITerm A] getNet]]}]
+        }
+        if {[string match sg13g2_buf_* $master]} {
+            return [clock_inverted [[$inst findITerm A] getNet]]
+        }
+        if {[string match sg13g2_*gcp_* $master]} {
+            return [clock_inverted [[$inst findITerm CLK] getNet]]
+        }
+    }
+    return 0
+}
+
 proc port_core_net {port pin} {
     foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
         set inst [$iterm getInst]
@@ -61,6 +82,9 @@ foreach inst [$block getInsts] {
     set row_band [expr {$y / $band}]
     set key [expr {$row_band % 2 ? -$x : $x}]
     set domain [clock_root [[$inst findITerm CLK] getNet]]
+    if {[clock_inverted [[$inst findITerm CLK] getNet]]} {
+        append domain /falling
+    }
     lappend domain_flops($domain) [list $row_band $key $inst]
 }
 
@@ -68,6 +92,13 @@ set domains [lsort -command {apply {{a b} {
     global domain_flops
     expr {[llength $domain_flops($b)] - [llength $domain_flops($a)]}
 }}} [array names domain_flops]]
+
+# Falling-edge flops go to the tail of the last chain, so the chains start on
+# rising-edge flops whatever the tester's input timing. The falling-edge flop
+# behind the last rising-edge one takes its bit half a shift cycle later, so
+# that chain shifts one cycle short, which the chain record notes.
+set falling [lsearch -all -inline -glob $domains */falling]
+set domains [concat [lsearch -all -inline -not -glob $domains */falling] $falling]
 
 # Both sorts are stable: the one by position along the band comes first,
 # so that the band is the primary key and each chain runs row by row.
@@ -125,7 +156,17 @@ for {set k 0} {$k < $scan_chains} {incr k} {
     set previous ""
     puts $chain_file "chain $k scan_in\[$k\] scan_out\[$k\] [llength $chain]"
     foreach inst $chain {
-        if {$previous ne "" && [clock_root [[$previous findITerm CLK] getNet]] ne [clock_root [[$inst findITerm CLK] getNet]]} {
+        set previous_clock ""
+        set this_clock "[clock_root [[$inst findITerm CLK] getNet]] [clock_inverted [[$inst findITerm CLK] getNet]]"
+        if {$previous ne ""} {
+            set previous_clock "[clock_root [[$previous findITerm CLK] getNet]] [clock_inverted [[$previous findITerm CLK] getNet]]"
+        }
+        # A change of edge is a half-period link with no need of a latch.
+        if {$previous ne "" && [lindex $previous_clock 1] == 0 && [lindex $this_clock 1] == 1} {
+            puts $chain_file "  half_cycle [$inst getName]"
+        }
+        if {$previous ne "" && $previous_clock ne $this_clock
+            && [lindex $previous_clock 1] == [lindex $this_clock 1]} {
             set latch [odb::dbInst_create $block $latch_master scan_lockup_$latches]
             [$latch findITerm D] connect $previous_net
             [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]

@@ -23,8 +23,20 @@ def main():
 
     try:
         with open(args.chains) as handle:
-            headers = [re.match(r"chain (\d+) (\S+) (\S+) (\d+)$", line.strip())
-                       for line in handle if line.startswith("chain")]
+            lines = handle.readlines()
+        headers = [re.match(r"chain (\d+) (\S+) (\S+) (\d+)$", line.strip())
+                   for line in lines if line.startswith("chain")]
+        # A rising-edge flop that feeds a falling-edge one hands its bit on half
+        # a shift cycle early. The stitching puts falling-edge flops at the
+        # tail of a chain, where that one link shortens the shift count by one.
+        half_cycles = {}
+        chain = None
+        for line in lines:
+            if line.startswith("chain"):
+                chain = int(line.split()[1])
+                half_cycles[chain] = 0
+            elif line.split()[:1] == ["half_cycle"] and chain is not None:
+                half_cycles[chain] += 1
         cells = netlist.read_liberty(args.liberty)
         design = netlist.Design(args.netlist)
     except (OSError, ValueError) as error:
@@ -56,7 +68,7 @@ def main():
 
     with open(args.output, "w") as handle:
         for k in range(CHAINS):
-            handle.write("+chain%d=%d\n" % (k, lengths[k]))
+            handle.write("+chain%d=%d\n" % (k, lengths[k] - half_cycles.get(k, 0)))
     print("scan_lengths: %d flops on %d chains of %s" % (flops, CHAINS, " ".join(str(lengths[k]) for k in range(CHAINS))))
     return 0
 
