@@ -20,6 +20,12 @@ read_lef -tech $lib_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
 # clock gates only as instantiated.
 set_dont_use {sg13g2_IOPad* sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_dlygate*}
 
+# set_clock_gating stays off. Every asynchronous reset passes a test-mode
+# bypass mux from rst_n, which the constraints bound only by a max-delay
+# exception, so gatesyn takes each reset as untimed and keeps the mux of
+# every enable behind it (SEQ-011 reports 0 gates). Gates that it did infer
+# would have SCE tied low, out of reach of scan_en.
+
 # ---------------------------------------------------------------- design
 set rtl_options [list -top $top -language 1800-2017]
 foreach dir $::env(DESIGN_INCLUDES) {
