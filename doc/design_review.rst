@@ -110,6 +110,21 @@ covers it. Testbench runs are named by their ``+test`` argument.
      - high
      - Per-detector backpressure: a path accepts no strobe entry while its half of the queue holds more than 9 bins.
      - overflow (core stopped for 15 us at 20 and 5 Mcps, queue assertion)
+   * - DR-18
+     - spi_csn may fall 22 ns after the falling edge of spi_sck, so its asynchronous release of the frame state came 3 ns before the first rising edge, less than the pad, wire and reset tree take (placed recovery -0.29 ns).
+     - high
+     - The frame state is clocked on the falling edge, 28 ns after the release; rising-edge flops take no spi_csn reset.
+     - spi (unit bench with spi_csn at the 22 ns worst case); sign-off recovery of the SPI frame state
+   * - DR-19
+     - In capture the fe_clk domain runs at 8.333 ns, and the FIFO write decode built for 20 ns missed by 2.27 ns.
+     - medium
+     - The write side registers the admission and writes one fe_clk cycle later, with the fill tests in Gray code.
+     - capture timing at placement; intake unit test resume (loss window of three fe_clk cycles)
+   * - DR-20
+     - Synthesis inferred no clock gate behind the test-mode reset bypass, so 46% of the flops were gated against the 90% target.
+     - medium
+     - Clock gates written in the RTL, one per FIFO word and on the wide enabled registers, open during reset.
+     - the gated-flop measurement (93.4% at synthesis)
 
 2 Status
 ========
