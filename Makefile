@@ -143,3 +143,9 @@ units:
 	tests/unit/update/run.sh
 	$(MAKE) --no-print-directory -C tests/unit/host
 	$(MAKE) --no-print-directory -C tests/unit/mbist
+
+# ---------------------------------------------------------------- sign-off
+.PHONY: signoff
+
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG)

@@ -27,8 +27,8 @@ if {$accept_overflow} {
 
 # ---------------------------------------------------------------- loading
 # Hold is repaired at both corners, so every stage from the clock tree on
-# reads the slow and the fast views. A built tree makes the SDC's port
-# budgets count from the tree's mean arrival.
+# reads the slow and the fast views. Behind a built tree the SDC is read
+# with ::clock_tree_built set, for budgets that follow the tree.
 proc load_corners {stage} {
     global flow_dir platform slow_libs fast_libs rc_rules dont_use
     define_corners slow fast

@@ -69,8 +69,8 @@ clock_tree_synthesis \
     -root_buf sg13g2_buf_16 \
     -max_skew $cts_max_skew
 
-# Port budgets count from the mean arrival of the built tree, so the
-# constraints are read again before any repair.
+# The constraints are read again with ::clock_tree_built set, so that
+# budgets that follow the tree see it before any repair.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]

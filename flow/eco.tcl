@@ -12,8 +12,10 @@ set report_dir $flow_dir/reports
 file mkdir $report_dir
 
 # The timing here reads extracted wires, which lie within about 50 ps of
-# sign-off, so the hold margin is half that of the earlier stages.
-set hold_margin 0.050
+# sign-off, so both margins cover that much and the hold margin is half
+# that of the earlier stages.
+set setup_margin 0.050
+set hold_margin  0.050
 
 # ---------------------------------------------------------------- before
 read_spef $flow_dir/6_final.spef
@@ -32,7 +34,7 @@ report_checks -path_delay min -group_path_count 10 -digits 3 > $report_dir/eco_b
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # ---------------------------------------------------------------- last hold misses

@@ -56,26 +56,20 @@ POLY_TILE = (0.0, 0.7, 5.0, 4.3)
 CELL_CLEARANCE = 1.2
 
 # ---------------------------------------------------------------- routed design
-def read_def_text(path):
-    die = None
-    keepout = None
+def read_die(path):
+    units = 1000.0
     with open(path) as handle:
         for line in handle:
             if line.startswith("UNITS DISTANCE MICRONS"):
                 units = float(line.split()[3])
             elif line.startswith("DIEAREA"):
                 numbers = [float(v) for v in re.findall(r"-?\d+", line)]
-                die = [v / units for v in numbers[:4]]
-            elif keepout is None and re.match(r"\s*- LAYER Metal1 RECT", line):
-                numbers = [float(v) for v in re.findall(r"-?\d+", line)[1:]]
-                keepout = [v / units for v in numbers[:4]]
-            elif line.startswith("END BLOCKAGES"):
-                break
-    return die, keepout
+                return [v / units for v in numbers[:4]]
+    raise RuntimeError(f"no DIEAREA in {path}")
 
 
-die, keepout = read_def_text(DEF_FILE)
-print(f"GDS die {die} keep-out {keepout}")
+die = read_die(DEF_FILE)
+print(f"GDS die {die}")
 
 macro_layouts = []
 for path in GDS_FILES:
@@ -133,11 +127,9 @@ if abs(seal_box.width() - width) > 0.01 or abs(seal_box.height() - height) > 0.0
 
 # ---------------------------------------------------------------- fill area
 inner = db.Region(um_box(die[0] + SEAL_ROOM, die[1] + SEAL_ROOM, die[2] - SEAL_ROOM, die[3] - SEAL_ROOM))
-keepout_region = db.Region(um_box(*keepout)) if keepout else db.Region()
 
-# Outlines of placed cells, by kind. Macros and pads keep their own
-# metal below Metal5, so lower fill stays out of them. Pads keep every
-# layer to themselves.
+# Outlines of placed cells, by kind. Front-end fill stays out of every
+# cell, and no fill enters a pad.
 core_cells = db.Region()
 macro_cells = db.Region()
 pad_cells = db.Region()
@@ -175,20 +167,23 @@ def fill_cell(name, shapes):
     return cell
 
 
+# Each polygon of the region gets its own grid origin, so fill reaches
+# into narrow channels between routes.
 def fill(region, cell, pitch_x, pitch_y):
-    pitch = db.Box(0, 0, int(round(pitch_x / dbu)), int(round(pitch_y / dbu)))
-    top.fill_region(region, cell.cell_index(), pitch, db.Point(0, 0))
+    step_x = db.Vector(int(round(pitch_x / dbu)), 0)
+    step_y = db.Vector(0, int(round(pitch_y / dbu)))
+    top.fill_region(region, cell.cell_index(), cell.bbox(), step_x, step_y,
+                    None, None, db.Vector(0, 0), None, db.Box())
 
 # ---------------------------------------------------------------- metal fill
-# Metal fill may cross the pad ring's fillers and corners, clear of their
-# own metal, but never a pad or bond pad.
+# Metal fill may cross the SRAMs and the pad ring's fillers and corners,
+# clear of their own metal, but never a pad or bond pad. The keep-out is
+# filled like the rest of the die, because its 800 um density windows
+# fail without it. The monitor that takes its place later replaces that
+# fill.
 die_area = width * height
 for name, (number, direction, passes) in METAL_FILL.items():
     blocked = pad_cells.dup() + drawn(number, (NOFILL_DATATYPE,)) + drawn(NO_METAL_FILL[0], (NO_METAL_FILL[1],))
-    if name != "TopMetal2":
-        blocked += keepout_region
-    if number in (8, 10, 30, 50):
-        blocked += macro_cells
     routed = drawn(number, (0, 2))
     for fill_width, fill_length, space in passes:
         metal = routed + drawn(number, (FILL_DATATYPE,))
@@ -209,7 +204,7 @@ for name, (number, direction, passes) in METAL_FILL.items():
 
 # ---------------------------------------------------------------- front-end fill
 clear = int(round(CELL_CLEARANCE / dbu))
-area = inner - (core_cells + macro_cells + pad_cells + ring_cells).sized(clear) - keepout_region
+area = inner - (core_cells + macro_cells + pad_cells + ring_cells).sized(clear)
 area -= (drawn(ACTIV) + drawn(GATPOLY)).sized(clear)
 area.merge()
 cell = fill_cell("flcs_fill_ActGatP", [(ACTIV, um_box(*ACTIV_TILE)), (GATPOLY, um_box(*POLY_TILE))])

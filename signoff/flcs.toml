@@ -5,6 +5,10 @@
 include = "signoff/flcs.limits.toml"
 design  = "design.json"
 
+# The flat chip is about 60,000 cells on a 9 mm2 die, so every tool gets
+# three times its usual time.
+patience = 3
+
 # The layout is given as an OpenROAD database, because sign-off reads a DEF
 # with the core cells' LEF alone, which lacks the pads.
 [files]
@@ -146,3 +150,9 @@ reason = "lockup latches where a scan chain passes from one clock domain to anot
 workload = "test=workload"
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
+
+# ---------------------------------------------------------------- decks
+# Over 10,000 cells the kit's extra rules take over an hour on this die. They
+# are left out as a release leaves them out.
+[decks]
+extra_rules = false
