@@ -55,7 +55,7 @@ by the following reasoning, which no tool has confirmed.
    ``bist_fail`` pin hold          needs a failing macro
    ``clear_addr[4]`` inverted      the clear still writes all 512 addresses
    MAC ``p2_valid`` without reset  its clock runs during every reset
-   loss synchronizer without reset its clock runs during every reset
+   loss counter sync, no reset     its clock runs during every reset
    seed index bit 9                beyond the 9-bit index that the simulator
                                    keeps
    ==============================  ==========================================
