@@ -93,22 +93,36 @@ set domains [lsort -command {apply {{a b} {
     expr {[llength $domain_flops($b)] - [llength $domain_flops($a)]}
 }}} [array names domain_flops]]
 
-# Falling-edge flops go to the tail of the last chain, so the chains start on
-# rising-edge flops whatever the tester's input timing. The falling-edge flop
-# behind the last rising-edge one takes its bit half a shift cycle later, so
-# that chain shifts one cycle short, which the chain record notes.
+# Falling-edge flops sit inside the last chain, with rising-edge flops on
+# both sides, so no chain starts or ends on one: a falling-edge flop next to
+# a scan port would make a half-period path to or from the tester. The
+# falling-edge flop behind a rising-edge one takes its bit half a shift cycle
+# later, so that chain shifts one cycle short, which the chain record notes.
 set falling [lsearch -all -inline -glob $domains */falling]
-set domains [concat [lsearch -all -inline -not -glob $domains */falling] $falling]
+set domains [lsearch -all -inline -not -glob $domains */falling]
 
 # Both sorts are stable: the one by position along the band comes first,
 # so that the band is the primary key and each chain runs row by row.
-set order {}
-foreach domain $domains {
+proc band_order {items} {
     set group {}
-    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $domain_flops($domain)]] {
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $items]] {
         lappend group [lindex $item 2]
     }
-    lappend order {*}$group
+    # a synchronizer's first stage must not hand on to another domain
+    set last [expr {[llength $group] - 1}]
+    if {$last > 0 && [string match *sync_meta_reg* [[lindex $group $last] getName]]} {
+        set group [lreplace $group [expr {$last - 1}] $last [lindex $group $last] [lindex $group [expr {$last - 1}]]]
+    }
+    return $group
+}
+
+set order {}
+foreach domain $domains {
+    lappend order {*}[band_order $domain_flops($domain)]
+}
+set inside [expr {[llength $order] - 64}]
+foreach domain $falling {
+    set order [linsert $order $inside {*}[band_order $domain_flops($domain)]]
 }
 
 # ---------------------------------------------------------------- chains
