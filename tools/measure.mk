@@ -25,7 +25,7 @@ POWER_LONGEST_US   ?= 400
 # copy. Every measurement then reads one consistent set, even while the
 # flow rewrites its own files.
 SYNTH_NETLIST       = $(SYNTH_DIR)/$(TOP).v
-FINAL_STAGES        = 6_final 5_route 4_cts 3_place
+FINAL_STAGES        = 7_final 6_final 5_route 4_cts 3_place
 FINAL_STAGE        ?= $(or $(firstword $(foreach s,$(FINAL_STAGES),$(if $(wildcard $(FLOW_DIR)/$(s).odb),$(s)))),none)
 FINAL_DIR           = $(MEASURE_DIR)/final
 FINAL_NETLIST       = $(FINAL_DIR)/$(FINAL_STAGE).v
