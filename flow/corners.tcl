@@ -52,15 +52,26 @@ proc load_corners {stage} {
 }
 
 # ---------------------------------------------------------------- port registers
-# Clock arrival (late, rising) at every register that a timed port reaches
-# directly, against the mean arrival over all registers of its clock.
-# The window is 2% of the period or 300 ps, whichever is larger.
+# Clock latency (late) at every register that a timed port reaches
+# directly, against the mean over all registers of its clock. The window
+# is 2% of the period or 300 ps, whichever is larger.
 set timed_ports {fe_sync fe_valid* fe_mt* spi_csn spi_mosi spi_miso irq status*}
+
+# A register behind a clock inverter takes the falling source edge, so
+# its rising arrival carries half a period, which is taken off.
+proc register_latency {pin period} {
+    set rise [get_property $pin arrival_max_rise]
+    set fall [get_property $pin arrival_max_fall]
+    if {$fall < $rise} {
+        return [expr {$rise - 0.5 * $period}]
+    }
+    return $rise
+}
 
 proc report_port_registers {file_name} {
     global timed_ports
     set channel [open $file_name w]
-    puts $channel [format "%-10s %-40s %9s %9s %9s %s" clock register arrival mean offset window]
+    puts $channel [format "%-10s %-40s %9s %9s %9s %s" clock register latency mean offset window]
     foreach clock [all_clocks] {
         set clock_name [get_name $clock]
         set period [get_property $clock period]
@@ -73,7 +84,7 @@ proc report_port_registers {file_name} {
                 continue
             }
             lappend clock_pins $pin
-            set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+            set sum [expr {$sum + [register_latency $pin $period]}]
         }
         if {[llength $clock_pins] == 0} {
             continue
@@ -93,7 +104,7 @@ proc report_port_registers {file_name} {
                     if {[lsearch -exact $clock_pins $pin] < 0} {
                         continue
                     }
-                    set arrival [get_property $pin arrival_max_rise]
+                    set arrival [register_latency $pin $period]
                     set offset [expr {$arrival - $mean}]
                     set flag [expr {abs($offset) > $window ? "OUTSIDE" : ""}]
                     puts $channel [format "%-10s %-40s %9.3f %9.3f %9.3f %5.3f %s" $clock_name \

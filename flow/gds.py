@@ -40,6 +40,7 @@ METAL_FILL = {
     "TopMetal2": (134, "x", [(7.0, 7.0, 3.0)]),
 }
 METAL_TARGET = 0.45
+PAD_EXIT = 10.0
 NOFILL_DATATYPE = 23
 NO_METAL_FILL = (160, 0)
 FILL_DATATYPE = 22
@@ -168,22 +169,40 @@ def fill_cell(name, shapes):
 
 
 # Each polygon of the region gets its own grid origin, so fill reaches
-# into narrow channels between routes.
+# into narrow channels between routes. The origins are then snapped to the
+# kit's 5 nm drawing grid, which the clearances' 50 nm allowance covers.
+GRID = 5
+
+
+def snap(value):
+    return GRID * int(round(value / GRID))
+
+
 def fill(region, cell, pitch_x, pitch_y):
     step_x = db.Vector(int(round(pitch_x / dbu)), 0)
     step_y = db.Vector(0, int(round(pitch_y / dbu)))
     top.fill_region(region, cell.cell_index(), cell.bbox(), step_x, step_y,
                     None, None, db.Vector(0, 0), None, db.Box())
+    for inst in list(top.each_inst()):
+        if inst.cell_index != cell.cell_index():
+            continue
+        array = inst.cell_inst
+        shift = db.Vector(snap(array.trans.disp.x), snap(array.trans.disp.y)) - array.trans.disp
+        if shift.x or shift.y:
+            inst.transform(db.Trans(shift))
 
 # ---------------------------------------------------------------- metal fill
 # Metal fill may cross the SRAMs and the pad ring's fillers and corners,
 # clear of their own metal, but never a pad or bond pad. The keep-out is
 # filled like the rest of the die, because its 800 um density windows
 # fail without it. The monitor that takes its place later replaces that
-# fill.
+# fill. The outer 10 um of the pad ring stay free, where fill would read
+# as metal leaving the bond pads (Pad.fR).
 die_area = width * height
+ring_box = ring_cells.bbox()
+pad_exit = db.Region(ring_box) - db.Region(ring_box.enlarged(-int(round(PAD_EXIT / dbu)), -int(round(PAD_EXIT / dbu))))
 for name, (number, direction, passes) in METAL_FILL.items():
-    blocked = pad_cells.dup() + drawn(number, (NOFILL_DATATYPE,)) + drawn(NO_METAL_FILL[0], (NO_METAL_FILL[1],))
+    blocked = pad_cells + pad_exit + drawn(number, (NOFILL_DATATYPE,)) + drawn(NO_METAL_FILL[0], (NO_METAL_FILL[1],))
     routed = drawn(number, (0, 2))
     for fill_width, fill_length, space in passes:
         metal = routed + drawn(number, (FILL_DATATYPE,))
@@ -191,7 +210,9 @@ for name, (number, direction, passes) in METAL_FILL.items():
         density = metal.area() * dbu * dbu / die_area
         if density >= METAL_TARGET:
             break
-        margin = int(round(space / dbu))
+        # Sizing snaps 45-degree edges to the grid, so the clearance gets
+        # 50 nm more than the rule.
+        margin = int(round((space + 0.05) / dbu))
         area = inner - metal.sized(margin) - blocked.sized(margin)
         area.merge()
         size_x, size_y = (fill_length, fill_width) if direction == "x" else (fill_width, fill_length)
