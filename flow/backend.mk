@@ -50,14 +50,29 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_route.odb flow/final.tcl $(BACKEND_COMMON
 	$(PNR_RUN) -log $(FLOW_DIR)/6_final.log flow/final.tcl > /dev/null
 	$(check_stage_log) $(FLOW_DIR)/6_final.log
 
-# The ECO repairs the final database and its result is checked and
-# written out again by the final stage, as 7_final.
+# The ECO repairs the final database in the functional mode, then in scan
+# capture and shift, each time on parasitics extracted from the routed DEF
+# as sign-off extracts them. Its result is checked and written out again
+# by the final stage, as 7_final.
+ECO_MODE_RUN = env SDC_FUNC=sdc/flcs_$(1).sdc ECO_MODE=$(1) ECO_SOURCE=$(2) ECO_STAGE=$(3) \
+	$(PNR_RUN) -log $(FLOW_DIR)/$(3).log flow/eco_test.tcl > /dev/null
+SPEF_RUN     = env SPEF_STAGE=$(1) $(DB_RUN) flow/spef.tcl > $(FLOW_DIR)/$(1)_rc.log 2>&1 || \
+	(tail -5 $(FLOW_DIR)/$(1)_rc.log; exit 1)
+
 eco: $(FLOW_DIR)/7_final.odb
 
-$(FLOW_DIR)/7_final.odb: $(FLOW_DIR)/6_final.odb flow/eco.tcl flow/fill.tcl flow/final.tcl $(BACKEND_COMMON)
+$(FLOW_DIR)/7_final.odb: $(FLOW_DIR)/6_final.odb flow/eco.tcl flow/eco_test.tcl flow/spef.tcl flow/fill.tcl \
+                         flow/final.tcl sdc/flcs_capture.sdc sdc/flcs_shift.sdc $(BACKEND_COMMON)
+	$(call SPEF_RUN,6_final)
 	$(PNR_RUN) -log $(FLOW_DIR)/7_eco.log flow/eco.tcl > /dev/null
 	$(check_stage_log) $(FLOW_DIR)/7_eco.log
-	env FINAL_SOURCE=7_eco FINAL_STAGE=7_final $(PNR_RUN) -log $(FLOW_DIR)/7_final.log flow/final.tcl > /dev/null
+	$(call SPEF_RUN,7_eco)
+	$(call ECO_MODE_RUN,capture,7_eco,7_eco_capture)
+	$(check_stage_log) $(FLOW_DIR)/7_eco_capture.log
+	$(call SPEF_RUN,7_eco_capture)
+	$(call ECO_MODE_RUN,shift,7_eco_capture,7_eco_shift)
+	$(check_stage_log) $(FLOW_DIR)/7_eco_shift.log
+	env FINAL_SOURCE=7_eco_shift FINAL_STAGE=7_final $(PNR_RUN) -log $(FLOW_DIR)/7_final.log flow/final.tcl > /dev/null
 	$(check_stage_log) $(FLOW_DIR)/7_final.log
 
 # ---------------------------------------------------------------- hand-off

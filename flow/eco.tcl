@@ -18,7 +18,7 @@ set setup_margin 0.050
 set hold_margin  0.050
 
 # ---------------------------------------------------------------- before
-read_spef $flow_dir/6_final.spef
+read_spef $flow_dir/6_final_rc.spef
 foreach corner {slow fast} {
     puts [format "ECO before %-4s setup_wns %.3f tns %.3f hold_wns %.3f tns %.3f" $corner \
         [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
