@@ -74,6 +74,7 @@ $(FLOW_DIR)/7_final.odb: $(FLOW_DIR)/6_final.odb flow/eco.tcl flow/eco_test.tcl 
 	$(check_stage_log) $(FLOW_DIR)/7_eco_shift.log
 	env FINAL_SOURCE=7_eco_shift FINAL_STAGE=7_final $(PNR_RUN) -log $(FLOW_DIR)/7_final.log flow/final.tcl > /dev/null
 	$(check_stage_log) $(FLOW_DIR)/7_final.log
+	$(call SPEF_RUN,7_final)
 
 # ---------------------------------------------------------------- hand-off
 export: $(FLOW_DIR)/final.odb
