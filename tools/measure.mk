@@ -21,7 +21,8 @@ POWER_LONGEST_US   ?= 400
 
 # ---------------------------------------------------------------- netlists
 # The last layout database that the flow has saved is copied, with its SPEF
-# and the scan chain record, and the final netlist is written from the
+# (the one extracted from its DEF where the flow wrote one) and the scan
+# chain record, and the final netlist is written from the
 # copy. Every measurement then reads one consistent set, even while the
 # flow rewrites its own files.
 SYNTH_NETLIST       = $(SYNTH_DIR)/$(TOP).v
@@ -77,7 +78,8 @@ $(FINAL_DIR)/%.v: $(FLOW_DIR)/%.odb $(MEASURE_SCRIPTS)/write_netlist.tcl
 	mkdir -p $(@D)
 	rm -f $(@D)/$*.*
 	cp $< $(@D)/$*.odb
-	$(if $(wildcard $(FLOW_DIR)/$*.spef),cp $(FLOW_DIR)/$*.spef $(@D)/$*.spef)
+	$(if $(wildcard $(FLOW_DIR)/$*_rc.spef),cp $(FLOW_DIR)/$*_rc.spef $(@D)/$*.spef)
+	$(if $(wildcard $(FLOW_DIR)/$*_rc.spef),,$(if $(wildcard $(FLOW_DIR)/$*.spef),cp $(FLOW_DIR)/$*.spef $(@D)/$*.spef))
 	$(if $(wildcard $(SCAN_CHAINS)),cp $(SCAN_CHAINS) $(@D)/$*.chains)
 	env NETLIST_DB=$(@D)/$*.odb NETLIST_OUT=$@ $(MEASURE_PNR) $(MEASURE_SCRIPTS)/write_netlist.tcl \
 	    > $(@D)/$*.log 2>&1 || (tail -5 $(@D)/$*.log; exit 1)
