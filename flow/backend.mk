@@ -26,7 +26,7 @@ GDS_CELLS       = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 
 BACKEND_COMMON  = flow/settings.tcl flow/corners.tcl
 
-.PHONY: cts route final eco export gds picture-final congestion-map
+.PHONY: cts route final eco equiv-final export gds picture-final congestion-map
 
 # ---------------------------------------------------------------- stages
 cts: $(FLOW_DIR)/4_cts.odb
@@ -75,6 +75,11 @@ $(FLOW_DIR)/7_final.odb: $(FLOW_DIR)/6_final.odb flow/eco.tcl flow/eco_test.tcl 
 	env FINAL_SOURCE=7_eco_shift FINAL_STAGE=7_final $(PNR_RUN) -log $(FLOW_DIR)/7_final.log flow/final.tcl > /dev/null
 	$(check_stage_log) $(FLOW_DIR)/7_final.log
 	$(call SPEF_RUN,7_final)
+
+# The final netlist against the RTL, with the scan chains left to the scan
+# shift simulation.
+equiv-final: $(FLOW_DIR)/7_final.odb
+	$(call run_equivalence,$(FLOW_DIR)/7_final.v,scan)
 
 # ---------------------------------------------------------------- hand-off
 export: $(FLOW_DIR)/final.odb
