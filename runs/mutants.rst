@@ -24,6 +24,8 @@ the RTL of its day. The results are given in the following table.
    stronger checks, default draw           23 of 30      18 of 20
    stronger checks, ``--seed 2``           26 of 30      16 of 20
    stronger checks, ``--seed 3``           19 of 30      16 of 20
+   same bench, whole run W1 (87cc394)      24 of 30      18 of 20
+   same bench, whole run W2 (8404e6a)      23 of 30      18 of 20
    ======================================  ============  =============
 
 The first run's survivors led to new checks in the update, resets, collide,
@@ -58,6 +60,11 @@ by the following reasoning, which no tool has confirmed.
    loss counter sync, no reset     its clock runs during every reset
    seed index bit 9                beyond the 9-bit index that the simulator
                                    keeps
+   MOSI test mux, test input       the input is selected only with
+   inverted (W2)                   ``test_mode`` high, where the SPI
+                                   registers run on ``clk_core`` and only a
+                                   scan capture can show what they took; the
+                                   RTL testbench runs no scan
    ==============================  ==========================================
 
 Two control survivors (``held`` ignoring ``holding`` and the rounding unit's
@@ -69,4 +76,7 @@ stimulus at one multiplier was found to produce.
 ======
 
 The overall bar (26 of 30) is not met on the default draw, so the mutants
-check stays in the pending list with these figures.
+check stays in the pending list with these figures. In W1 the six survivors
+were those of the table above but the loss counter, which sign-off proved
+equivalent, and the MOSI test mux, which did not exist yet. W2's draw met
+that mux, which the layout's capture-mode hold repair needed.

@@ -75,18 +75,18 @@ had 198,154 violations after its first pass and 2,427,959 after its second,
 and was stopped after 17 minutes.
 
 The second netlist from synthesis (83,506 cells), placed on the same
-floorplan, is worse: 16.9% of the die over capacity, 1183% at the worst gcell
-and 19.65 m of wire. Its intake FIFO was placed in the east half of the core,
+floorplan, is worse, with 16.9% of the die over capacity, 1183% at the worst
+gcell and 19.65 m of wire. Its intake FIFO was placed in the east half of the core,
 and 7,989 nets cross the band of ``hist0`` and ``pat``.
 
 4 Outcome
 =========
 
-The stage keeps its rule: detailed routing starts only after a global route
-that leaves no gcell edge short of tracks and with setup within 5% of the
-core period.
+The stage keeps its rule. Detailed routing starts only after a global route
+that the router accepts without its congestion error, with setup within 5%
+of the core period.
 
-The floorplan was then changed as the variants suggested: ``pat`` moved to
+The floorplan was then changed as the variants suggested. ``pat`` moved to
 the south edge with its pins up, and the correlator pairs stand 300 um apart.
 The results of the two later placements are given in the following table.
 
@@ -98,10 +98,11 @@ The results of the two later placements are given in the following table.
    ====================================  ========  ==========  ========  =========
    first floorplan                       8.3%      871%        16.46     stopped
    ``pat`` south, gap 300 um             4.6%      282%        15.33     5,036
-   same floorplan, next netlist          0.1%      105%        9.15      0
+   same, scan chains in row order        0.1%      105%        9.15      0
    ====================================  ========  ==========  ========  =========
 
 The middle row was routed with the overflow accepted, as a diagnostic, and
-still had 5,036 router violations after the ECO stage. The last placement
-passes the rule and routes clean, which the record of the first clean route
-describes.
+still had 5,036 router violations after the ECO stage. The chains had been
+stitched across the die, and in row order they took 6 m of wire off the
+global route. The last placement passes the rule and routes clean, as the
+record of the clean routes describes.

@@ -11,9 +11,11 @@ Baudette-FLCS runs
 ======
 
 Each run of the flow that decided something is listed in the following table,
-with the record that describes it. Timing is at the slow corner in the
-functional mode on placement parasitics with ideal clocks, so hold is before
-any hold repair. Overflow is that of a global route with the routing stage's
+with the record that describes it. Up to P12, timing is at the slow corner in
+the functional mode on placement parasitics with ideal clocks, so hold is
+before any hold repair. For the routed runs B1 to B3 it is the flow's own
+figure after the ECO, and for B4 and B5 the sign-off figure of the functional
+mode on extracted parasitics, with hold at the fast corner. Overflow is that of a global route with the routing stage's
 layer cuts, where one was run. Area is the placed standard-cell area, and
 utilization counts cells and macros over the core, the keep-out included.
 
@@ -44,9 +46,17 @@ utilization counts cells and macros over the core, the keep-out included.
    P12   placement.rst          placement   +0.155  0.000    -0.633  925       --   1,514,921   51.68
    E4    early_signoff.rst      placement   --      --       --      --        --   --          --
    Q7    equivalence.rst        placement   --      --       --      --        --   --          --
+   B1    route_clean.rst        ECO         +0.324  --       --      --        0    --          --
+   B2    route_clean.rst        ECO         +0.069  --       --      --        0    --          --
+   B3    route_clean.rst        ECO         +0.072  0.000    +0.100  --        0    --          54.17
+   B4    signoff_runs.rst       GDS         +0.553  0.000    +0.090  1,409     0    1,520,549   53.75
+   W1    signoff_runs.rst       sign-off    --      --       --      --        0    --          --
+   B5    signoff_runs.rst       GDS         +0.553  0.000    +0.097  2,887     0    1,529,806   54.02
+   W2    signoff_runs.rst       sign-off    --      --       --      --        0    --          --
    ====  =====================  ==========  ======  =======  ======  ========  ===  ==========  =====
 
-No run of this table reached detailed routing, so no DRC count exists. S1
+DRC is the router's count after the ECO for B1 to B5 and the kit's deck on
+the merged GDS for W1 and W2. S1
 sized ``UPDATE_MULTIPLIERS``, F1 fixed the macro grid, P2 added setup repair
 to placement, E1 moved the layout to the platform's LEF views, P6 moved
 ``pat`` to the south edge and opened the correlator corridor, and Q5 and Q6
@@ -56,3 +66,8 @@ P8 put the scan chains in row order, which removed nearly all of the global
 route overflow, and brought ``pat`` back to the centre. P11 is the last run,
 made by ``make ci-flow``, which rebuilt every stage of the flow, and its layout
 is shown in ``flcs_place.png``.
+
+B4 was the first layout taken to a merged GDS, and W1 the first whole
+sign-off run on it. B5 added the test-mode ECO and the SPI input mux, and W2
+found every check passed but the capture output budget and the mutant
+count. The layout of B5 is shown in ``flcs_final.png``.

@@ -1,0 +1,166 @@
+..
+   ===========================================================================
+   signoff_runs.rst : whole sign-off runs on the routed GDS
+   ===========================================================================
+
+=========================
+Whole sign-off runs
+=========================
+
+1 Runs
+======
+
+Each run below is ``signoff run signoff/flcs.toml --record`` on a clean clone,
+after ``make export gds`` had rebuilt every stage from synthesis to the merged
+GDS. The runs are listed in the following table.
+
+.. table:: Whole sign-off runs
+
+   ====  ======  ========  =====================  ==================================
+   Run   Layout  Commit    Verdict                Checks not passed
+   ====  ======  ========  =====================  ==================================
+   W1    B4      87cc394   SIGNOFF FAIL           slack (test modes), mutants, and
+                                                  four pending rows that no longer
+                                                  failed
+   W2    B5      8404e6a   SIGNOFF OPEN           slack (capture outputs), mutants
+   ====  ======  ========  =====================  ==================================
+
+B4 and B5 differ in the SPI input mux of the RTL and in the ECO stages, as
+section 3 describes. The layout figures are given in the following table.
+
+.. table:: Layouts
+
+   ===================================  ==============  ==============
+   Figure                               B4              B5
+   ===================================  ==============  ==============
+   cells at synthesis                   61,636          61,186
+   placed cells                         78,219          78,469
+   core (um)                            2365.44 x       2362.56 x
+                                        1969.38         1969.38
+   die (um)                             3146 x 2756     3144 x 2756
+   utilization                          53.75%          54.02%
+   routed wire (m), vias                6.25, 652,379   6.23, 650,404
+   router violations                    0               0
+   ===================================  ==============  ==============
+
+2 First run (W1)
+================
+
+W1 was the first whole run on a routed GDS. Everything that the layout
+decides passed: DRC and LVS of the merged GDS with seal ring and fill,
+antennas, grid, IR drop (0.74%), routing, macros, parasitics, clocks and
+electrical limits. Gate simulation passed on the synthesized and the final
+netlists from all ones and three random starts, so the rows that had held
+gatesim, drc, lvs and record open were taken out of the pending list.
+
+Timing met every corner in ``func`` and ``mbist`` (setup +0.553 ns at the
+slow corner, hold +0.090 ns at the fast corner), but missed in the scan
+modes. The failing items were these:
+
+.. code-block:: text
+
+   fail recovery/shift/slow_1p08V_125C: -0.26198 ns, rst_n to
+        u_core.u_intake.bank_addr_reg[1][3][3]$_DFF_PN0_/RESET_B; 26 of 3930 endpoints miss
+   fail hold/shift/slow_1p08V_125C: -0.43813 ns, spi_mosi to u_core.u_spi.req_addr[0]$_DFF_PN0_/D
+   fail setup/capture/slow_1p08V_125C: -0.7509 ns, u_core.u_spi.bit_count[1]$_DFF_NN0_/Q to
+        u_core.u_spi.u_wdata_icg.u_cell/GATE; 9 of 30357 endpoints miss
+   fail output_setup/capture/slow_1p08V_125C: -3.5838 ns, u_core.u_corr.u_queue.half_a[154]$_DFF_P_/Q
+        to scan_out[1]; 9 of 9 endpoints miss
+   fail hold/capture/slow_1p08V_125C: -2.0221 ns, spi_mosi to u_core.u_spi.req_addr[0]$_DFF_PN0_/D;
+        32 of 30355 endpoints miss
+
+Mutants caught 24 of 30 on the default draw, against 26 needed.
+
+3 Test-mode repair (B5)
+=======================
+
+The flow had repaired timing in ``func`` alone. A first capture-mode ECO on
+B4 showed two further causes.
+
+The layout database's own extraction gave long nets little of their wire
+load. The scan output path read -0.44 ns in the flow against -3.58 ns in
+sign-off, and the flop driving it saw 6 fF where sign-off's extraction gave
+120 fF. The ECO stages now read a SPEF extracted from each routed DEF with
+the platform's rules, as sign-off extracts it, and the functional ECO then
+reads +0.54 ns against sign-off's +0.55 ns.
+
+Hold repair of ``spi_mosi`` in capture added 5.2 ns of delay cells on the
+shared input and broke functional setup of the same input by 2.10 ns. In
+capture the SPI registers take ``clk_core`` through the test mux about 3 ns
+after the tester's edge, while in ``func`` the input has only about 3 ns left
+of its 22 ns budget at the slow corner. The RTL therefore routes MOSI through
+a kit mux on ``test_mode`` whose two inputs are both ``spi_mosi``, and the
+capture ECO puts delay cells on the mux's test input alone, one at a time
+until hold is met (four cells in B5).
+
+The ECO now runs in ``func``, then in ``capture`` and then in ``shift``, each
+on the SPEF of the stage before. The slack of the scan modes before and after
+is given in the following table, from sign-off's timing check.
+
+.. table:: Scan-mode slack, slow corner (ns)
+
+   =====================================  ==========  ==========
+   Item                                   B4          B5
+   =====================================  ==========  ==========
+   hold, capture                          -2.022      +0.240
+   hold, shift                            -0.438      +0.240
+   setup, capture                         -0.751      met
+   recovery, capture and shift            -0.262      met
+   output setup, capture                  -3.584      -3.139
+   setup, ``func``                        +0.553      +0.553
+   hold, ``func``, fast corner            +0.090      +0.097
+   =====================================  ==========  ==========
+
+4 Second run (W2)
+================
+
+W2 passed 26 checks and left two open, both in the pending list. Every item
+of the timing check passed but the capture output budget of section 5.
+Gate simulation, DRC, LVS, equivalence and coverage (99.1% of lines, 98.0%
+of branches) passed as in W1, and IR drop fell to 0.58%. Mutants caught 23 of
+30 on the default draw. The new survivor inverts the test input of the MOSI
+mux, which only a scan capture can observe and no run of the RTL testbench
+reaches (runs/mutants.rst).
+
+The worst functional path at the slow corner is the read of ``hist1`` into
+its output register, which the macro's 6.94 ns clock-to-output binds:
+
+.. code-block:: text
+
+   Startpoint: u_core.u_photon1.u_hist.u_macro
+   Endpoint: u_core.u_photon1.u_hist.rdata_reg[8]$_DFFE_PN0P_
+     2.7481 ^ u_core.u_photon1.u_hist.u_macro/A_CLK (RM_IHPSG13_2P_512x32_c2_bm_bist)
+     9.6844 ^ u_core.u_photon1.u_hist.u_macro/A_DOUT[8] (RM_IHPSG13_2P_512x32_c2_bm_bist)
+     9.8736 ^ u_core.u_photon1.u_hist.rdata_reg[8]$_DFFE_PN0P_/D (sg13g2_sdfrbpq_2)
+    10.4267   data required time
+     0.5531   slack (MET)
+
+The worst hold at the fast corner is +0.097 ns. The sign-off's clock
+figures for B5 are 0.62 ns of skew, 116 ps of clock slew at the typical
+corner and 0.36 ns of port skew. The layout picture is ``flcs_final.png``.
+
+The final netlist of B5 was also proved equal to the RTL with ``make
+equiv-final``, with the scan enables held low and the chains left to the scan
+shift measurement.
+
+5 Capture output budget
+=======================
+
+The specification's limits give every output a quarter of the period in the
+scan modes, measured from the clock pin. In ``capture`` that is 2.08 ns of
+8.333 ns, which leaves 6.0 ns after uncertainty. The output pad alone takes
+4.0 ns into the 5 pF board load at the slow corner, and the clock reaches
+the registers 2.5 to 2.9 ns after its pin, so no register of the core can
+drive an output in time, whatever the wire. The nine outputs miss by 2.3 to
+3.1 ns in B5. The requirements give the capture mode no port budget, and the
+scan outputs are strobed in ``shift`` at 25 MHz, where they pass. The item
+stands in the pending list with these figures.
+
+6 Not checked
+=============
+
+The kit's extra DRC rules were left out (``[decks] extra_rules = false``),
+and the kit's stricter antenna deck, which sees the pads' inputs, was not run.
+Power in these runs is the sign-off figure for the workload window of the
+bench at its commit; in W1 and W2 that window still ran on past the last
+photon record, which the bench has since corrected.
