@@ -367,3 +367,23 @@ outputs are gated by ``test_mode``.
 The BIST controller runs a March test at 120 MHz on each macro through its
 BIST pins while the data path is stopped. The wrappers keep every macro
 disabled for one cycle before and after each change of its BIST enable.
+
+In the scan modes the SPI registers take ``clk_core`` through the test mux,
+about 3 ns after the tester's edge at the slow corner, while the functional
+MOSI input has only about 3 ns of its 22 ns budget left. MOSI therefore
+reaches the shift register through a kit mux on ``test_mode`` with
+``spi_mosi`` on both inputs, and the layout's capture-mode ECO puts the hold
+delay on the mux's test input alone.
+
+10 RTL freeze
+=============
+
+The RTL is frozen at commit 12c704a, after the first whole sign-off run on a
+routed GDS and the test-mode repair that followed it. Line and branch
+coverage of the testbench were 99.1% and 98.0% at that point, against 90%.
+Sign-off does not count 10 points in constant functions or in code that
+constants switch off. From here on an RTL change needs a reason from a
+report, a review finding or a failing test, and its commit names that reason.
+
+The outline of the frozen design's first full pass and the outline that 53%
+utilization gives are recorded with the run records.

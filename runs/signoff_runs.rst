@@ -3,9 +3,9 @@
    signoff_runs.rst : whole sign-off runs on the routed GDS
    ===========================================================================
 
-=========================
+===================
 Whole sign-off runs
-=========================
+===================
 
 1 Runs
 ======
@@ -112,7 +112,7 @@ is given in the following table, from sign-off's timing check.
    =====================================  ==========  ==========
 
 4 Second run (W2)
-================
+=================
 
 W2 passed 26 checks and left two open, both in the pending list. Every item
 of the timing check passed but the capture output budget of section 5.
