@@ -128,7 +128,7 @@ ci-model:
 ci-units: units
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
 
 ci-measure: test-measure measure-xcheck measure-bist measure-scan
 
