@@ -12,13 +12,15 @@ import netlist  # noqa: E402
 
 
 def source_of(net, driver, cells, instance_cell, instance_pins):
-    """Follows a net back through buffers and pads to a port or a cell."""
+    """Follows a net back through buffers, inverters and pads to a port or a
+    cell. Synthesis may carry a mode pin through a pair of inverters, and
+    only the source counts here, not its polarity."""
     for _ in range(100):
         source = driver.get(net)
         if source is None or source[0] == "port":
             return source
         cell = cells[instance_cell[source[0]]]
-        if cell.kind != "buffer":
+        if cell.kind not in ("buffer", "inverter"):
             return source
         net = instance_pins[source[0]][cell.inputs()[0]][0]
     raise ValueError("buffer loop at %s" % net)
