@@ -53,6 +53,8 @@ utilization counts cells and macros over the core, the keep-out included.
    W1    signoff_runs.rst       sign-off    --      --       --      --        0    --          --
    B5    signoff_runs.rst       GDS         +0.553  0.000    +0.097  2,887     0    1,529,806   54.02
    W2    signoff_runs.rst       sign-off    --      --       --      --        0    --          --
+   B6    signoff_runs.rst       GDS         +0.553  0.000    +0.097  2,887     0    1,529,806   54.02
+   W3    signoff_runs.rst       sign-off    --      --       --      --        0    --          --
    ====  =====================  ==========  ======  =======  ======  ========  ===  ==========  =====
 
 DRC is the router's count after the ECO for B1 to B5 and the kit's deck on
@@ -70,4 +72,5 @@ is shown in ``flcs_place.png``.
 B4 was the first layout taken to a merged GDS, and W1 the first whole
 sign-off run on it. B5 added the test-mode ECO and the SPI input mux, and W2
 found every check passed but the capture output budget and the mutant
-count. The layout of B5 is shown in ``flcs_final.png``.
+count. The layout of B5 is shown in ``flcs_final.png``. B6 and W3 repeated
+them from a clean clone at the frozen RTL, with the same layout figures.

@@ -23,10 +23,15 @@ GDS. The runs are listed in the following table.
                                                   four pending rows that no longer
                                                   failed
    W2    B5      8404e6a   SIGNOFF OPEN           slack (capture outputs), mutants
+   W3    B6      c2eb8dd   SIGNOFF OPEN           slack (capture outputs), mutants
    ====  ======  ========  =====================  ==================================
 
 B4 and B5 differ in the SPI input mux of the RTL and in the ECO stages, as
-section 3 describes. The layout figures are given in the following table.
+section 3 describes. B6 is B5 rebuilt from a clean clone at the frozen RTL,
+and every layout figure of it equals B5's. W3 differs from W2 in the bench's
+full-load window, which closes with the last photon record, so its power
+figure is 36.44 mW over 212.7 us against W2's 32.86 mW over 400 us. W3 wrote
+``runs/signoff.csv`` with ``--record``. The layout figures are given in the following table.
 
 .. table:: Layouts
 
@@ -161,6 +166,5 @@ stands in the pending list with these figures.
 
 The kit's extra DRC rules were left out (``[decks] extra_rules = false``),
 and the kit's stricter antenna deck, which sees the pads' inputs, was not run.
-Power in these runs is the sign-off figure for the workload window of the
-bench at its commit; in W1 and W2 that window still ran on past the last
-photon record, which the bench has since corrected.
+Power in W1 and W2 is the sign-off figure for a workload window that still
+ran on past the last photon record, which the bench corrected before W3.
