@@ -55,6 +55,7 @@ utilization counts cells and macros over the core, the keep-out included.
    W2    signoff_runs.rst       sign-off    --      --       --      --        0    --          --
    B6    signoff_runs.rst       GDS         +0.553  0.000    +0.097  2,887     0    1,529,806   54.02
    W3    signoff_runs.rst       sign-off    --      --       --      --        0    --          --
+   W4    signoff_runs.rst       sign-off    --      --       --      --        0    --          --
    ====  =====================  ==========  ======  =======  ======  ========  ===  ==========  =====
 
 DRC is the router's count after the ECO for B1 to B5 and the kit's deck on
@@ -72,5 +73,6 @@ is shown in ``flcs_place.png``.
 B4 was the first layout taken to a merged GDS, and W1 the first whole
 sign-off run on it. B5 added the test-mode ECO and the SPI input mux, and W2
 found every check passed but the capture output budget and the mutant
-count. The layout of B5 is shown in ``flcs_final.png``. B6 and W3 repeated
-them from a clean clone at the frozen RTL, with the same layout figures.
+count. The layout of B5 is shown in ``flcs_final.png``. B6, W3 and W4
+repeated them from a clean clone at the frozen RTL, with the same layout
+figures.

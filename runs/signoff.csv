@@ -3,7 +3,7 @@ flcs,bench_bin_cycles,63.98
 flcs,bench_idle_end_ns,189060
 flcs,bench_idle_start_ns,155030
 flcs,bench_partial_end_ns,184100
-flcs,bench_partial_start_ns,120070
+flcs,bench_partial_start_ns,120071
 flcs,bench_workload_end_ns,1.06532e+06
 flcs,bench_workload_start_ns,852653
 flcs,cell_area_um2,1.52981e+06

@@ -24,14 +24,19 @@ GDS. The runs are listed in the following table.
                                                   failed
    W2    B5      8404e6a   SIGNOFF OPEN           slack (capture outputs), mutants
    W3    B6      c2eb8dd   SIGNOFF OPEN           slack (capture outputs), mutants
+   W4    B6      41a6ff5   SIGNOFF OPEN           slack (capture outputs), mutants
    ====  ======  ========  =====================  ==================================
 
 B4 and B5 differ in the SPI input mux of the RTL and in the ECO stages, as
 section 3 describes. B6 is B5 rebuilt from a clean clone at the frozen RTL,
 and every layout figure of it equals B5's. W3 differs from W2 in the bench's
 full-load window, which closes with the last photon record, so its power
-figure is 36.44 mW over 212.7 us against W2's 32.86 mW over 400 us. W3 wrote
-``runs/signoff.csv`` with ``--record``. The layout figures are given in the following table.
+figure is 36.44 mW over 212.7 us against W2's 32.86 mW over 400 us. W4
+repeated W3 after the bench's power-on reset was changed to pass the pin's
+edge to every derived reset, which RTL runs from random start states needed;
+every figure but the bench's run time (100 s against 127 s) stayed the same,
+and gate simulation passed in both. W4 wrote ``runs/signoff.csv`` with
+``--record``. The layout figures are given in the following table.
 
 .. table:: Layouts
 
