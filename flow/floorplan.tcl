@@ -51,6 +51,13 @@ set edge_y      [expr {$row_height * ceil($edge / $row_height)}]
 set die_width   [expr {ceil($core_width + 2 * $edge_x)}]
 set die_height  [expr {ceil($core_height + 2 * $edge_y)}]
 
+# Rounding the die up to whole microns can carry it past the outline goal.
+# A row less then keeps the aspect within 0.3%.
+while {$die_width * $die_height > $die_area_limit} {
+    set core_height [expr {$core_height - $row_height}]
+    set die_height  [expr {ceil($core_height + 2 * $edge_y)}]
+}
+
 puts [format "FLOORPLAN cells %.0f um2 (scan, before growth), macros %.0f um2" $cell_area $macro_area]
 puts [format "FLOORPLAN core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
 

@@ -41,11 +41,12 @@ global_connect
 detailed_placement
 
 # ---------------------------------------------------------------- global route
-# Metal2 and Metal3 take most of the pin access, and a crowded Metal2 slows
-# detailed routing most, so they get the largest cuts. The cuts are set
-# here, not before placement, to avoid inflating the cells.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
+# Metal2 and Metal3 take most of the pin access, so they get the largest
+# cuts. Larger cuts than these leave the corridor and the MAC channel of
+# the correlator short of tracks, although those hold few cells. The cuts
+# are set here, not before placement, to avoid inflating the cells.
+set_global_routing_layer_adjustment Metal2 0.50
+set_global_routing_layer_adjustment Metal3 0.30
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 set congestion_options {}

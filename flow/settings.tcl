@@ -45,8 +45,10 @@ set site_name           CoreSite
 set target_utilization  0.53
 set core_aspect         1.2
 # Clock tree, timing repair and hold buffers into the macros, over the
-# scan-swapped netlist.
-set growth_allowance    0.10
+# scan-swapped netlist, as measured on the first routed layouts.
+set growth_allowance    0.135
+# The specification's outline goal caps the die.
+set die_area_limit      8788300.0
 
 # Die edge to core: seal ring room, bond pad, pad cell, core ring.
 set seal_room           70.0
@@ -60,7 +62,8 @@ set macro_halo          20.0
 set macro_channel       40.0
 set corr_gap            300.0
 set north_strip         100.0
-set mac_channel         100.0
+set mac_channel         160.0
+set corr_east_room      80.0
 set photon_channel      100.0
 
 # ---------------------------------------------------------------- pads

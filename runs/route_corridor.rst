@@ -1,0 +1,99 @@
+..
+   ===========================================================================
+   route_corridor.rst : global route overflow at the correlator rows
+   ===========================================================================
+
+==========================================
+Global route overflow at the correlator
+==========================================
+
+1 Failing run
+=============
+
+The first layout on the 53% outline (core 2385.12 x 1988.28 um, the frozen
+RTL of commit 12c704a) reached detailed routing with the router's overflow
+left over from global routing, as B5 and B6 had. The global router ended
+with these lines:
+
+.. code-block:: text
+
+   [INFO GRT-9010] 1282 gcell edges exceed the adjusted capacity by 2468 tracks; all have free tracks.
+   [INFO GRT-9011] Tightest area (2260.8, 1944.0) (2289.6, 1972.8) um: 130% of what detailed routing can fill
+
+The detailed router cleared the overflow, as it had on B5 and B6, but a
+global route that overflows does not show whether the layout can be routed,
+so the overflow was traced to its cause.
+
+2 Diagnosis
+===========
+
+The congestion map (``make congestion-map``) puts the overflow in three
+places, all at the correlator rows:
+
+* the foot of the 40 um gap between ``hst`` and the keep-out, short of
+  vertical tracks,
+* the two mouths of the MAC channel at the corridor between the pairs, short
+  of horizontal tracks on Metal3,
+* the corridor itself, short of vertical tracks on Metal2.
+
+The macros block Metal1 to Metal4 and the keep-out every layer below
+TopMetal2, so a vertical route past the lower row (``acc2`` and ``hst``) can
+only use the corridor and the gaps at either end of the row. The global
+route guides of a later trial show 620 nets crossing the middle of the lower
+row in the corridor. Of these, 464 join two unnamed cells, that is, they are
+inside logic cones that the placer split across the row. The correlator's
+logic is too large for the channel. A synthesis of the same RTL with the
+units kept whole gives the correlator 343,000 um2 of cells (MAC lanes 92,000,
+schedule 133,000, bin queue 67,000), while a 100 um channel holds about
+110,000 um2 at the placement density. Most of the schedule and part of the
+lanes therefore lie south of the lower row, and their nets cross it. The
+router also held back 65% of Metal2 and 50% of Metal3 for pin access
+everywhere, including the corridor and the channel, where few cells stand.
+
+3 Changes
+=========
+
+Each change was judged at global route on the same netlist. The results are
+given in the following table, in overflow tracks and gcell edges after the
+first global route.
+
+.. table:: Global route on the correlator variants
+
+   ====  =======================================================  ========  =====  ========
+   Run   Change from the run above                                Tracks    Edges  Wire (m)
+   ====  =======================================================  ========  =====  ========
+   C0    53% outline, channel 100 um, corridor 278 um, east 40    2,468     1,282  7.96
+   C1    channel 140 um, east room 100 um (corridor 218 um)       2,037     1,146  8.10
+   C2    east room 70 um, soft blockage on the corridor           1,241     669    8.02
+   C3    east room 100 um, soft blockages on corridor and east    3,231     1,189  8.05
+   C4    rows flush with the core's west edge, east room 80 um    564       508    7.97
+   C5    C4 with a 240 um channel                                 1,854     1,351  8.06
+   C6    C4 with a 160 um channel, Metal2 cut 0.5, Metal3 0.3     3         3      7.94
+   C7    C6 with an east room of 70 um                            7         7      7.97
+   C8    C6 with the rows 20 um off the west edge again           9         9      8.01
+   ====  =======================================================  ========  =====  ========
+
+A region adjustment of the Metal2 cut over the corridor was tried with C2
+and C3 and lowered the corridor's capacity instead of raising it, so it was
+taken out. A wider corridor moved the overflow to the east gap and a wider
+east room moved it back to the corridor, until the rows were placed flush
+with the core's west edge, which gave both 20 um more. The remaining
+overflow of C4 lay in the MAC channel's mouths and the corridor on Metal2
+and Metal3, and the smaller cuts of C6 removed it. Detailed routing took 7 s on
+C6 against 12 s on C4 and 29 s on C2, so the larger cuts gained no run time
+here.
+
+The rows flush with the west edge broke the floorplan rule that every macro
+keeps its 20 um halo inside the core, which the floorplan check enforces, so
+the flow keeps C8: the rows 20 um from the west edge, an east room of 80 um
+to the keep-out, a corridor of 238.6 um, a 160 um MAC channel, soft
+blockages beside the lower row on both sides, and cuts of 0.5 on Metal2, 0.3
+on Metal3 and 0.15 above. The last tracks lie at the corridor's mouths
+beside ``acc2``.
+
+4 Open
+======
+
+The overflow is not zero on every placement: C6, C7 and C8 differ by
+at most 20 um of macro placement and end at 3, 7 and 9 tracks, all on gcell edges with free
+tracks. The final layout's figure is given in the run table.
