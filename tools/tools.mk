@@ -8,6 +8,7 @@ SEED           ?= 1
 # ---------------------------------------------------------------- synthesis
 SYNTH_TOOL      = gatesyn
 SYNTH_SCRIPT    = tools/synth.tcl
+SYNTH_VERSION  := $(shell $(SYNTH_TOOL) --version 2>/dev/null)
 
 define run_synth
 	env SYNTH_DIR=$(SYNTH_DIR) DESIGN_TOP=$(TOP) THREADS=$(THREADS) \
@@ -23,14 +24,17 @@ endef
 # OpenROAD-compatible executable can run them.
 PNR_TOOL        = laypnr
 PNR_RUN         = $(PNR_TOOL) -no_splash -threads $(THREADS) -exit
+PNR_VERSION    := $(shell $(PNR_TOOL) -version 2>/dev/null)
 PICTURE_RUN     = QT_QPA_PLATFORM=offscreen openroad -no_splash -threads 2 -exit
 
 # ---------------------------------------------------------------- equivalence
 EQ_TOOL         = eqcheck
 EQ_BUDGET_S    ?= 1800
+EQ_VERSION     := $(shell $(EQ_TOOL) --version 2>/dev/null)
 
-# The checker refuses links and inputs in its own folder, so it runs in the
-# real build folder with its inputs one level down. $(1) is the netlist.
+# The checker refuses links and inputs in its own folder, so it runs in a
+# real folder, $(1), with its inputs one level down. $(2) is the netlist,
+# and $(3) is set for a netlist with scan.
 # The pads are boxes to the checker, so a port held at a constant does not
 # reach the core. A placed netlist is therefore checked in a copy with its
 # scan enables tied low and each scan output gate back on its scan input,
@@ -38,18 +42,22 @@ EQ_BUDGET_S    ?= 1800
 SCAN_GATES = $(foreach k,0 1 2 3,--reconnect u_core.u_scan_gate_$(k) B u_pad_scan_in_$(k) p2c)
 
 define run_equivalence
-	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
-	cp $(SYNTH_DIR)/ref/$(TOP).ref.v $(SYNTH_DIR)/ref/$(TOP).ref.v.boxes $(EQ_DIR)/in/
+	rm -rf $(1) && mkdir -p $(1)/in
+	cp -r $(SYNTH_DIR)/stages $(1)/in/stages
+	cp $(SYNTH_DIR)/ref/$(TOP).ref.v $(SYNTH_DIR)/ref/$(TOP).ref.v.boxes $(1)/in/
 	python3 tools/eq_netlist.py --drop-cell bondpad_70x70 --drop-cell sg13g2_Corner \
-	    --drop-cell 'sg13g2_Filler\d+' $(if $(2),--tie-low 'sg13g2_sdf\w+:SCE' $(SCAN_GATES)) \
-	    $(1) > $(EQ_DIR)/in/$(TOP).net.v
+	    --drop-cell 'sg13g2_Filler\d+' $(if $(3),--tie-low 'sg13g2_sdf\w+:SCE' $(SCAN_GATES)) \
+	    $(2) > $(1)/in/$(TOP).net.v
 	python3 tools/eq_job.py --top $(TOP) --ref in/$(TOP).ref.v --net in/$(TOP).net.v \
 	    --stages in/stages --clocks "$(CLOCK_PORTS)" --budget $(EQ_BUDGET_S) --threads $(THREADS) \
-	    --liberty "$(EQ_LIBERTY)" > $(EQ_DIR)/job.yaml
-	cd $(EQ_DIR) && $(EQ_TOOL) --config job.yaml > eqcheck.log 2>&1; \
+	    --liberty "$(EQ_LIBERTY)" > $(1)/job.yaml
+	cd $(1) && $(EQ_TOOL) --config job.yaml > eqcheck.log 2>&1; \
 	    status=$$?; tail -3 eqcheck.log; exit $$status
 endef
+
+# content stamp of a proof
+EQ_INPUTS       = tools/eq_netlist.py tools/eq_job.py
+EQ_VALUES       = $(TOP) $(CLOCK_PORTS) $(EQ_LIBERTY) $(EQ_BUDGET_S) $(SCAN_GATES) $(EQ_VERSION)
 
 # ---------------------------------------------------------------- log checks
 # Fails a layout stage on an error, an unconstrained endpoint, a
