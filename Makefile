@@ -37,41 +37,84 @@ export FLOW_DIR SYNTH_DIR SDC_FUNC TOP SEED PDK_ROOT FLOW_HOME
 .PHONY: all synth equiv equiv-place floorplan place timing picture \
         check-floorplan test-floorplan early ci-flow clean-flow
 
+# A stage that fails leaves no output behind that a later make could take
+# for a finished one.
+.DELETE_ON_ERROR:
+
 all: place
+
+# ---------------------------------------------------------------- content stamps
+# Stages depend on stamps of their inputs, not on the inputs' dates, so a
+# fresh checkout over a kept build folder reruns nothing. A stamp holds the
+# hash of its files' content and of the values that change the result, and
+# is rewritten only when that hash changes. The stamps are taken while make
+# reads its files, so make -n shows only the stages that would run.
+# $(call stamp,NAME,FILES,VALUES) gives the stamp's path.
+STAMP_DIR           = $(BUILD)/stamps
+
+stamp = $(shell mkdir -p $(STAMP_DIR) && \
+	{ sha256sum $(2) < /dev/null; echo '$(strip $(3))'; } | sha256sum > $(STAMP_DIR)/$(1).new && \
+	if cmp -s $(STAMP_DIR)/$(1).new $(STAMP_DIR)/$(1); then rm $(STAMP_DIR)/$(1).new; \
+	else mv $(STAMP_DIR)/$(1).new $(STAMP_DIR)/$(1); fi; echo $(STAMP_DIR)/$(1))
+
+# The thread count is left out, because synthesis gives the same netlist at
+# any count and the layout gave the same final DEF at 4 and 8 threads.
+LAYOUT_VALUES       = $(TOP) $(SRAM_MACROS) $(PDK_ROOT) $(FLOW_HOME) $(PNR_VERSION)
 
 # ---------------------------------------------------------------- synthesis
 synth: $(SYNTH_DIR)/$(TOP).v
 
-$(SYNTH_DIR)/$(TOP).v: $(DESIGN_FILES) $(SDC_FUNC) tools/synth.tcl
+SYNTH_INPUTS        = $(DESIGN_FILES) $(wildcard $(addsuffix /*,$(DESIGN_INCLUDES))) $(SDC_FUNC) $(SYNTH_SCRIPT)
+SYNTH_VALUES        = $(TOP) $(DESIGN_INCLUDES) $(DESIGN_DEFINES) $(DESIGN_PARAMETERS) $(SRAM_MACROS) \
+                      $(PDK_ROOT) $(SYNTH_VERSION)
+
+$(SYNTH_DIR)/$(TOP).v: $(call stamp,synth,$(SYNTH_INPUTS),$(SYNTH_VALUES))
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
 	$(run_synth)
 	grep -E "^(cells|registers|area|worst)" $(SYNTH_DIR)/results.rpt
 
-equiv: $(SYNTH_DIR)/$(TOP).v
-	$(call run_equivalence,$(SYNTH_DIR)/$(TOP).v)
+# Each proof leaves a mark, so it reruns only when its netlist, the
+# reference or the checker's inputs change.
+EQ_STAMP           := $(call stamp,equivalence,$(EQ_INPUTS),$(EQ_VALUES))
 
-equiv-place: $(FLOW_DIR)/3_place.v
-	$(call run_equivalence,$(FLOW_DIR)/3_place.v,scan)
+equiv: $(EQ_DIR)/synth.proved
+
+equiv-place: $(EQ_DIR)/3_place.proved
+
+$(EQ_DIR)/synth.proved: $(SYNTH_DIR)/$(TOP).v $(EQ_STAMP)
+	rm -f $@
+	$(call run_equivalence,$(EQ_DIR)/synth,$(SYNTH_DIR)/$(TOP).v)
+	touch $@
+
+$(EQ_DIR)/3_place.proved: $(FLOW_DIR)/3_place.v $(SYNTH_DIR)/$(TOP).v $(EQ_STAMP)
+	rm -f $@
+	$(call run_equivalence,$(EQ_DIR)/3_place,$(FLOW_DIR)/3_place.v,scan)
+	touch $@
 
 # ---------------------------------------------------------------- layout
 # Each stage starts from the database of the one before.
-$(FLOW_DIR)/1_synth.odb: $(SYNTH_DIR)/$(TOP).v flow/settings.tcl flow/synth_db.tcl
+$(FLOW_DIR)/1_synth.odb: $(SYNTH_DIR)/$(TOP).v \
+                         $(call stamp,1_synth,flow/synth_db.tcl flow/settings.tcl $(SDC_FUNC),$(LAYOUT_VALUES))
 	mkdir -p $(FLOW_DIR)
 	$(PNR_RUN) -log $(FLOW_DIR)/1_synth.log flow/synth_db.tcl > /dev/null
 	$(check_stage_log) $(FLOW_DIR)/1_synth.log
 
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 
-$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_synth.odb flow/floorplan.tcl flow/pads.tcl \
-                             flow/macros.tcl flow/keepout.tcl flow/pdn.tcl flow/scan_swap.tcl \
-                             flow/settings.tcl
+FLOORPLAN_INPUTS    = flow/floorplan.tcl flow/pads.tcl flow/macros.tcl flow/keepout.tcl flow/pdn.tcl \
+                      flow/scan_swap.tcl flow/settings.tcl $(SDC_FUNC)
+
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_synth.odb \
+                             $(call stamp,2_floorplan,$(FLOORPLAN_INPUTS),$(LAYOUT_VALUES))
 	$(PNR_RUN) -log $(FLOW_DIR)/2_floorplan.log flow/floorplan.tcl > /dev/null
 	$(check_stage_log) $(FLOW_DIR)/2_floorplan.log
 
 place: $(FLOW_DIR)/3_place.odb
 
-$(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.v: $(FLOW_DIR)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl \
-                                         flow/report_timing.tcl
+PLACE_INPUTS        = flow/place.tcl flow/scan_stitch.tcl flow/report_timing.tcl flow/settings.tcl $(SDC_FUNC)
+
+$(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.v: $(FLOW_DIR)/2_floorplan.odb \
+                                               $(call stamp,3_place,$(PLACE_INPUTS),$(LAYOUT_VALUES) $(SEED))
 	$(PNR_RUN) -log $(FLOW_DIR)/3_place.log flow/place.tcl > /dev/null
 	$(check_stage_log) $(FLOW_DIR)/3_place.log
 

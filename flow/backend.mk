@@ -6,6 +6,8 @@ PLATFORM_DIR    = $(FLOW_HOME)/platforms/ihp-sg13g2
 KLAYOUT_PATH    = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 DB_RUN         ?= openroad -no_splash -threads $(THREADS) -exit
 KLAYOUT_RUN    ?= env KLAYOUT_PATH=$(KLAYOUT_PATH) PDK=ihp-sg13g2 klayout -n sg13g2 -zz
+DB_VERSION     := $(shell openroad -version 2>/dev/null)
+GDS_VERSION    := $(shell klayout -v 2>/dev/null)
 
 # stop: no detailed route over global-route overflow (the rule)
 # accept: route anyway, for a diagnostic layout that cannot pass sign-off
@@ -24,20 +26,23 @@ GDS_CELLS       = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
                   $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
                   $(foreach m,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/gds/$(m).gds)
 
-BACKEND_COMMON  = flow/settings.tcl flow/corners.tcl
+BACKEND_COMMON  = flow/settings.tcl flow/corners.tcl $(SDC_FUNC)
+BACKEND_VALUES  = $(LAYOUT_VALUES) $(ROUTE_OVERFLOW)
 
 .PHONY: cts route final eco equiv-final export gds picture-final congestion-map
 
 # ---------------------------------------------------------------- stages
 cts: $(FLOW_DIR)/4_cts.odb
 
-$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb flow/cts.tcl $(BACKEND_COMMON)
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb \
+                       $(call stamp,4_cts,flow/cts.tcl $(BACKEND_COMMON),$(BACKEND_VALUES))
 	$(PNR_RUN) -log $(FLOW_DIR)/4_cts.log flow/cts.tcl > /dev/null
 	$(check_stage_log) $(FLOW_DIR)/4_cts.log
 
 route: $(FLOW_DIR)/5_route.odb
 
-$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/4_cts.odb flow/route.tcl flow/fill.tcl $(BACKEND_COMMON)
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/4_cts.odb \
+                         $(call stamp,5_route,flow/route.tcl flow/fill.tcl $(BACKEND_COMMON),$(BACKEND_VALUES))
 	$(PNR_RUN) -log $(FLOW_DIR)/5_route.log flow/route.tcl > /dev/null || \
 	    (python3 flow/congestion_map.py --report $(FLOW_DIR)/reports/congestion.rpt \
 	        --def $(FLOW_DIR)/4_cts.def --lef $(SRAM_LEFS) \
@@ -46,7 +51,8 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/4_cts.odb flow/route.tcl flow/fill.tcl $(BA
 
 final: $(FLOW_DIR)/6_final.odb
 
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_route.odb flow/final.tcl $(BACKEND_COMMON)
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_route.odb \
+                         $(call stamp,6_final,flow/final.tcl $(BACKEND_COMMON),$(BACKEND_VALUES))
 	$(PNR_RUN) -log $(FLOW_DIR)/6_final.log flow/final.tcl > /dev/null
 	$(check_stage_log) $(FLOW_DIR)/6_final.log
 
@@ -61,8 +67,11 @@ SPEF_RUN     = env SPEF_STAGE=$(1) $(DB_RUN) flow/spef.tcl > $(FLOW_DIR)/$(1)_rc
 
 eco: $(FLOW_DIR)/7_final.odb
 
-$(FLOW_DIR)/7_final.odb: $(FLOW_DIR)/6_final.odb flow/eco.tcl flow/eco_test.tcl flow/spef.tcl flow/fill.tcl \
-                         flow/final.tcl sdc/flcs_capture.sdc sdc/flcs_shift.sdc $(BACKEND_COMMON)
+ECO_INPUTS      = flow/eco.tcl flow/eco_test.tcl flow/spef.tcl flow/fill.tcl flow/final.tcl \
+                  sdc/flcs_capture.sdc sdc/flcs_shift.sdc $(BACKEND_COMMON)
+
+$(FLOW_DIR)/7_final.odb: $(FLOW_DIR)/6_final.odb \
+                         $(call stamp,7_final,$(ECO_INPUTS),$(BACKEND_VALUES) $(DB_VERSION))
 	$(call SPEF_RUN,6_final)
 	$(PNR_RUN) -log $(FLOW_DIR)/7_eco.log flow/eco.tcl > /dev/null
 	$(check_stage_log) $(FLOW_DIR)/7_eco.log
@@ -78,19 +87,26 @@ $(FLOW_DIR)/7_final.odb: $(FLOW_DIR)/6_final.odb flow/eco.tcl flow/eco_test.tcl 
 
 # The final netlist against the RTL, with the scan chains left to the scan
 # shift simulation.
-equiv-final: $(FLOW_DIR)/7_final.odb
-	$(call run_equivalence,$(FLOW_DIR)/7_final.v,scan)
+equiv-final: $(EQ_DIR)/7_final.proved
+
+$(EQ_DIR)/7_final.proved: $(FLOW_DIR)/7_final.odb $(SYNTH_DIR)/$(TOP).v $(EQ_STAMP)
+	rm -f $@
+	$(call run_equivalence,$(EQ_DIR)/7_final,$(FLOW_DIR)/7_final.v,scan)
+	touch $@
 
 # ---------------------------------------------------------------- hand-off
 export: $(FLOW_DIR)/final.odb
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/7_final.odb flow/export.tcl
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/7_final.odb \
+                       $(call stamp,export,flow/export.tcl flow/settings.tcl,$(LAYOUT_VALUES) $(DB_VERSION))
 	env EXPORT_STAGE=7_final $(DB_RUN) flow/export.tcl > $(FLOW_DIR)/export.log 2>&1 || \
 	    (tail -5 $(FLOW_DIR)/export.log; exit 1)
 
 gds: $(FLOW_DIR)/final.gds
 
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
+GDS_VALUES      = $(GDS_LEFS) $(GDS_CELLS) $(PLATFORM_DIR) $(KLAYOUT_PATH) $(GDS_VERSION)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(call stamp,gds,flow/gds.py,$(GDS_VALUES))
 	$(KLAYOUT_RUN) -r flow/gds.py \
 	    -rd def_file=$(FLOW_DIR)/final.def \
 	    -rd out_file=$@ \
