@@ -35,7 +35,7 @@ include tools/tools.mk
 export FLOW_DIR SYNTH_DIR SDC_FUNC TOP SEED PDK_ROOT FLOW_HOME
 
 .PHONY: all synth equiv equiv-place floorplan place timing picture \
-        check-floorplan test-floorplan early ci-flow clean-flow
+        check-floorplan check-outline test-floorplan early ci-flow clean-flow
 
 # A stage that fails leaves no output behind that a later make could take
 # for a finished one.
@@ -129,6 +129,12 @@ check-floorplan: $(FLOW_DIR)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_place.def \
 	    --chains $(FLOW_DIR)/scan_chains.txt \
 	    --settings flow/settings.tcl --report $(FLOW_DIR)/floorplan_check.rpt
+
+# The routed sign-off DEF against the outline: 53.0% +- 0.5 utilization
+# and a core aspect of 1.20 +- 0.01.
+check-outline: $(FLOW_DIR)/final.odb
+	python3 scripts/check_floorplan.py --routed --def $(FLOW_DIR)/final.def \
+	    --report $(FLOW_DIR)/outline_check.rpt
 
 test-floorplan:
 	python3 scripts/test_check_floorplan.py

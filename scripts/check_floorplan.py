@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_floorplan.py : holds a placed DEF to the floorplan and scan targets
+# check_floorplan.py : placed and routed DEF against floorplan and scan targets
 # ============================================================================
 import argparse
 import glob
@@ -11,6 +11,9 @@ import sys
 # ---------------------------------------------------------------- targets
 UTILIZATION = (0.50, 0.56)
 ASPECT = (1.18, 1.22)
+ROUTED_UTILIZATION = (0.525, 0.535)
+ROUTED_ASPECT = (1.19, 1.21)
+ROW_HEIGHT_UM = 3.78
 KEEPOUT_FRACTION = 0.2
 KEEPOUT_TOLERANCE_UM = 1.0
 MACRO_HALO_UM = 20.0
@@ -50,7 +53,9 @@ def lef_sizes(paths):
                 if words[0] == "MACRO":
                     macro = words[1]
                 elif macro and words[0] == "CLASS":
-                    classes[macro] = words[1]
+                    # fill and decap cells are not counted as logic
+                    spacer = words[1] == "CORE" and words[2:3] == ["SPACER"]
+                    classes[macro] = "SPACER" if spacer else words[1]
                 elif macro and words[0] == "SIZE":
                     sizes[macro] = (float(words[1]), float(words[3]))
                 elif macro and words[0] == "END" and len(words) > 1 and words[1] == macro:
@@ -189,8 +194,8 @@ def read_pad_order(path):
     return order, layers.group(1) if layers else None
 
 
-# ---------------------------------------------------------------- checks
-def check(design, sizes, classes, pad_order, signal_layers, chains_path):
+# ---------------------------------------------------------------- outline
+def check_outline(design, sizes, classes, utilization_range, aspect_range):
     failures = []
     notes = []
 
@@ -200,17 +205,16 @@ def check(design, sizes, classes, pad_order, signal_layers, chains_path):
     # core from the rows
     if not design["rows"]:
         fail("core", "the DEF has no rows")
-        return failures, notes
-    row_height = 3.78
+        return failures, notes, None
     core = (min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
-            max(r[2] for r in design["rows"]), max(r[1] for r in design["rows"]) + row_height)
+            max(r[2] for r in design["rows"]), max(r[1] for r in design["rows"]) + ROW_HEIGHT_UM)
     core_w = core[2] - core[0]
     core_h = core[3] - core[1]
     core_area = core_w * core_h
     aspect = core_w / core_h
     notes.append(f"core {core_w:.2f} x {core_h:.2f} um, aspect {aspect:.3f}")
-    if not ASPECT[0] <= aspect <= ASPECT[1]:
-        fail("aspect", f"{aspect:.3f} outside {ASPECT}")
+    if not aspect_range[0] <= aspect <= aspect_range[1]:
+        fail("aspect", f"{aspect:.3f} outside {aspect_range}")
 
     # utilization
     cell_area = macro_area = 0.0
@@ -232,8 +236,21 @@ def check(design, sizes, classes, pad_order, signal_layers, chains_path):
         fail("placement", f"{len(unplaced)} unplaced instances, such as {unplaced[0]}")
     utilization = (cell_area + macro_area) / core_area
     notes.append(f"utilization {100 * utilization:.2f}% (cells {cell_area:.0f}, macros {macro_area:.0f} um2)")
-    if not UTILIZATION[0] <= utilization <= UTILIZATION[1]:
-        fail("utilization", f"{100 * utilization:.2f}% outside {UTILIZATION[0] * 100:.0f} to {UTILIZATION[1] * 100:.0f}%")
+    if not utilization_range[0] <= utilization <= utilization_range[1]:
+        low, high = (100 * bound for bound in utilization_range)
+        fail("utilization", f"{100 * utilization:.2f}% outside {low:g} to {high:g}%")
+    return failures, notes, core
+
+
+# ---------------------------------------------------------------- checks
+def check(design, sizes, classes, pad_order, signal_layers, chains_path):
+    failures, notes, core = check_outline(design, sizes, classes, UTILIZATION, ASPECT)
+    if core is None:
+        return failures, notes
+    core_w = core[2] - core[0]
+
+    def fail(kind, text):
+        failures.append(f"FAIL {kind}: {text}")
 
     # keep-out
     side = KEEPOUT_FRACTION * core_w
@@ -420,8 +437,10 @@ def check(design, sizes, classes, pad_order, signal_layers, chains_path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings")
     parser.add_argument("--chains")
+    parser.add_argument("--routed", action="store_true",
+                        help="hold a routed DEF to the outline targets alone")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--report")
     args = parser.parse_args()
@@ -435,11 +454,18 @@ def main():
         lefs += sorted(glob.glob(os.path.join(kit, "sg13g2_sram", "lef", "*.lef")))
     sizes, classes = lef_sizes(lefs)
     design = read_def(args.def_path)
-    pad_order, signal_layers = read_pad_order(args.settings)
-    chains = args.chains or os.path.join(os.path.dirname(args.def_path), "scan_chains.txt")
-    failures, notes = check(design, sizes, classes, pad_order, signal_layers, chains)
+    if args.routed:
+        failures, notes, _ = check_outline(design, sizes, classes, ROUTED_UTILIZATION, ROUTED_ASPECT)
+        title = "OUTLINE CHECK"
+    else:
+        if not args.settings:
+            parser.error("--settings is needed for the placed checks")
+        pad_order, signal_layers = read_pad_order(args.settings)
+        chains = args.chains or os.path.join(os.path.dirname(args.def_path), "scan_chains.txt")
+        failures, notes = check(design, sizes, classes, pad_order, signal_layers, chains)
+        title = "FLOORPLAN CHECK"
 
-    lines = notes + failures + ["FLOORPLAN CHECK " + ("FAIL" if failures else "PASS")]
+    lines = notes + failures + [title + (" FAIL" if failures else " PASS")]
     print("\n".join(lines))
     if args.report:
         with open(args.report, "w") as report:
