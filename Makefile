@@ -194,7 +194,33 @@ units:
 	$(MAKE) --no-print-directory -C tests/unit/mbist
 
 # ---------------------------------------------------------------- sign-off
-.PHONY: signoff
+# The layout is built first, ECO included. Every check then runs even when
+# one before it fails, each into its own log, and one line per step gives
+# the outcome. A failed build skips the checks, which would otherwise judge
+# an older layout, and counts them as failed.
+SIGNOFF_OPTIONS    ?=
+SIGNOFF_CHECKS      = signoff-run measure check-outline
+SIGNOFF_LOGS        = $(BUILD)/signoff-steps
 
-signoff: gds
-	signoff run $(SIGNOFF_CONFIG)
+.PHONY: signoff signoff-run
+
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS); passed=0; failed=0; built=yes; \
+	for step in gds $(SIGNOFF_CHECKS); do \
+	    log=$(SIGNOFF_LOGS)/$$step.log; \
+	    if [ $$built = no ]; then \
+	        result=SKIP; note="not run, the layout did not build"; \
+	    elif $(MAKE) --no-print-directory $$step > $$log 2>&1; then \
+	        result=PASS; note="$$log $$(grep '^SIGNOFF [A-Z]' $$log | tail -1)"; \
+	    else \
+	        result=FAIL; note="$$log $$(grep '^SIGNOFF [A-Z]' $$log | tail -1)"; \
+	    fi; \
+	    if [ $$result = PASS ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	    if [ $$step = gds ] && [ $$result = FAIL ]; then built=no; fi; \
+	    printf '%-5s %-14s %s\n' $$result $$step "$$note"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-run: $(FLOW_DIR)/final.gds
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS)
