@@ -29,7 +29,7 @@ GDS_CELLS       = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 BACKEND_COMMON  = flow/settings.tcl flow/corners.tcl $(SDC_FUNC)
 BACKEND_VALUES  = $(LAYOUT_VALUES) $(ROUTE_OVERFLOW)
 
-.PHONY: cts route final eco equiv-final export gds picture-final congestion-map
+.PHONY: cts route final eco timing-final equiv-final export gds picture-final congestion-map
 
 # ---------------------------------------------------------------- stages
 cts: $(FLOW_DIR)/4_cts.odb
@@ -85,6 +85,36 @@ $(FLOW_DIR)/7_final.odb: $(FLOW_DIR)/6_final.odb \
 	$(check_stage_log) $(FLOW_DIR)/7_final.log
 	$(call SPEF_RUN,7_final)
 
+# The flow's own timing of the final database, one session per mode and
+# corner, on the parasitics extracted from its DEF. The summary lines are
+# compared with sign-off's slack.
+TIMING_MODES    = func shift capture mbist
+TIMING_CORNERS  = slow fast
+TIMING_INPUTS   = flow/timing.tcl $(foreach m,$(TIMING_MODES),sdc/flcs_$(m).sdc) $(BACKEND_COMMON)
+
+timing-final: $(FLOW_DIR)/reports/7_final_timing.rpt
+
+$(FLOW_DIR)/reports/7_final_timing.rpt: $(FLOW_DIR)/7_final.odb \
+                                        $(call stamp,timing_final,$(TIMING_INPUTS),$(BACKEND_VALUES))
+	status=0; \
+	for mode in $(TIMING_MODES); do \
+	    for corner in $(TIMING_CORNERS); do \
+	        env TIMING_STAGE=7_final TIMING_MODE=$$mode TIMING_CORNER=$$corner \
+	            $(PNR_TOOL) -no_splash -threads 1 -exit -log $(FLOW_DIR)/7_final_timing_$${mode}_$$corner.log \
+	            flow/timing.tcl > /dev/null & \
+	    done; \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	test $$status -eq 0
+	for mode in $(TIMING_MODES); do \
+	    for corner in $(TIMING_CORNERS); do \
+	        $(check_stage_log) $(FLOW_DIR)/7_final_timing_$${mode}_$$corner.log || exit 1; \
+	        cat $(FLOW_DIR)/reports/7_final_$${mode}_$${corner}_summary.rpt; \
+	    done; \
+	done > $@.tmp
+	mv $@.tmp $@
+	cat $@
+
 # The final netlist against the RTL, with the scan chains left to the scan
 # shift simulation.
 equiv-final: $(EQ_DIR)/7_final.proved
@@ -102,7 +132,7 @@ $(FLOW_DIR)/final.odb: $(FLOW_DIR)/7_final.odb \
 	env EXPORT_STAGE=7_final $(DB_RUN) flow/export.tcl > $(FLOW_DIR)/export.log 2>&1 || \
 	    (tail -5 $(FLOW_DIR)/export.log; exit 1)
 
-gds: $(FLOW_DIR)/final.gds
+gds: $(FLOW_DIR)/final.gds $(FLOW_DIR)/reports/7_final_timing.rpt
 
 GDS_VALUES      = $(GDS_LEFS) $(GDS_CELLS) $(PLATFORM_DIR) $(KLAYOUT_PATH) $(GDS_VERSION)
 
