@@ -19,7 +19,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set report_dir $flow_dir/reports
 file mkdir $report_dir
 
-set setup_margin 0.050
+# The reach of rst_n to the reset pins is a chain of about 35 buffers
+# across the die, on which sign-off's parasitics read 2.4% (0.18 ns) more
+# delay than those extracted here, so setup keeps a wider margin.
+set setup_margin 0.250
 set hold_margin  0.050
 
 # ---------------------------------------------------------------- before
