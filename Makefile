@@ -48,14 +48,23 @@ all: place
 # fresh checkout over a kept build folder reruns nothing. A stamp holds the
 # hash of its files' content and of the values that change the result, and
 # is rewritten only when that hash changes. The stamps are taken while make
-# reads its files, so make -n shows only the stages that would run.
+# reads its files, so make -n lists only the stages that would run.
 # $(call stamp,NAME,FILES,VALUES) gives the stamp's path.
 STAMP_DIR           = $(BUILD)/stamps
 
+# A dry run leaves the stamps alone and marks a changed stage as forced, so
+# that make -n with other settings costs no rebuild later.
+DRY_RUN             = $(findstring n,$(firstword -$(MAKEFLAGS)))
+
 stamp = $(shell mkdir -p $(STAMP_DIR) && \
 	{ sha256sum $(2) < /dev/null; echo '$(strip $(3))'; } | sha256sum > $(STAMP_DIR)/$(1).new && \
-	if cmp -s $(STAMP_DIR)/$(1).new $(STAMP_DIR)/$(1); then rm $(STAMP_DIR)/$(1).new; \
-	else mv $(STAMP_DIR)/$(1).new $(STAMP_DIR)/$(1); fi; echo $(STAMP_DIR)/$(1))
+	if cmp -s $(STAMP_DIR)/$(1).new $(STAMP_DIR)/$(1); then echo $(STAMP_DIR)/$(1); \
+	elif [ -n "$(DRY_RUN)" ]; then echo FORCE; \
+	else mv $(STAMP_DIR)/$(1).new $(STAMP_DIR)/$(1); echo $(STAMP_DIR)/$(1); fi; \
+	rm -f $(STAMP_DIR)/$(1).new)
+
+.PHONY: FORCE
+FORCE:
 
 # The thread count is left out, because synthesis gives the same netlist at
 # any count and the layout gave the same final DEF at 4 and 8 threads.
