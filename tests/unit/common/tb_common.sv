@@ -34,25 +34,25 @@ module tb_common;
   logic [31:0] b_wdata;
 
   flcs_sram_1p512x32 u_sram_512x32 (
-    .clk, .rst_n, .men, .wen, .addr, .wdata(wdata[31:0]), .bmask(bmask[31:0]), .rdata(rdata_512x32),
+    .clk, .rst_n, .scan_en(1'b0), .men, .wen, .addr, .wdata(wdata[31:0]), .bmask(bmask[31:0]), .rdata(rdata_512x32),
     .bist_en, .bist_men, .bist_wen, .bist_addr, .bist_wdata(bist_wdata[31:0]),
     .bist_rdata(bist_rdata_512x32), .active(active[0])
   );
 
   flcs_sram_1p512x64 u_sram_512x64 (
-    .clk, .rst_n, .men, .wen, .addr, .wdata, .bmask, .rdata(rdata_512x64),
+    .clk, .rst_n, .scan_en(1'b0), .men, .wen, .addr, .wdata, .bmask, .rdata(rdata_512x64),
     .bist_en, .bist_men, .bist_wen, .bist_addr, .bist_wdata,
     .bist_rdata(bist_rdata_512x64), .active(active[1])
   );
 
   flcs_sram_1p256x64 u_sram_256x64 (
-    .clk, .rst_n, .men, .wen, .addr(addr[7:0]), .wdata, .bmask, .rdata(rdata_256x64),
+    .clk, .rst_n, .scan_en(1'b0), .men, .wen, .addr(addr[7:0]), .wdata, .bmask, .rdata(rdata_256x64),
     .bist_en, .bist_men, .bist_wen, .bist_addr(bist_addr[7:0]), .bist_wdata,
     .bist_rdata(bist_rdata_256x64), .active(active[2])
   );
 
   flcs_sram_2p512x32 u_sram_2p (
-    .clk, .rst_n, .a_men, .a_addr, .a_rdata(rdata_2p), .b_men, .b_addr, .b_wdata,
+    .clk, .rst_n, .scan_en(1'b0), .a_men, .a_addr, .a_rdata(rdata_2p), .b_men, .b_addr, .b_wdata,
     .bist_en, .bist_men, .bist_wen, .bist_addr, .bist_wdata(bist_wdata[31:0]),
     .bist_rdata(bist_rdata_2p), .active(active[3])
   );

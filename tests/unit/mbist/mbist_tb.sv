@@ -36,55 +36,55 @@ module mbist_tb;
   );
 
   flcs_sram_2p512x32 u_hist0 (
-    .clk, .rst_n, .a_men (1'b0), .a_addr ('0), .a_rdata (), .b_men (1'b0), .b_addr ('0), .b_wdata ('0),
+    .clk, .rst_n, .scan_en (1'b0), .a_men (1'b0), .a_addr ('0), .a_rdata (), .b_men (1'b0), .b_addr ('0), .b_wdata ('0),
     .bist_en (bist_en[0]), .bist_men, .bist_wen, .bist_addr, .bist_wdata (bist_wdata[31:0]),
     .bist_rdata (bist_rdata_hist0), .active (active[0])
   );
 
   flcs_sram_2p512x32 u_hist1 (
-    .clk, .rst_n, .a_men (1'b0), .a_addr ('0), .a_rdata (), .b_men (1'b0), .b_addr ('0), .b_wdata ('0),
+    .clk, .rst_n, .scan_en (1'b0), .a_men (1'b0), .a_addr ('0), .a_rdata (), .b_men (1'b0), .b_addr ('0), .b_wdata ('0),
     .bist_en (bist_en[1]), .bist_men, .bist_wen, .bist_addr, .bist_wdata (bist_wdata[31:0]),
     .bist_rdata (bist_rdata_hist1), .active (active[1])
   );
 
   flcs_sram_1p512x32 u_wgt0 (
-    .clk, .rst_n, .men (1'b0), .wen (1'b0), .addr ('0), .wdata ('0), .bmask ('0), .rdata (),
+    .clk, .rst_n, .scan_en (1'b0), .men (1'b0), .wen (1'b0), .addr ('0), .wdata ('0), .bmask ('0), .rdata (),
     .bist_en (bist_en[2]), .bist_men, .bist_wen, .bist_addr, .bist_wdata (bist_wdata[31:0]),
     .bist_rdata (bist_rdata_wgt0), .active (active[2])
   );
 
   flcs_sram_1p512x32 u_wgt1 (
-    .clk, .rst_n, .men (1'b0), .wen (1'b0), .addr ('0), .wdata ('0), .bmask ('0), .rdata (),
+    .clk, .rst_n, .scan_en (1'b0), .men (1'b0), .wen (1'b0), .addr ('0), .wdata ('0), .bmask ('0), .rdata (),
     .bist_en (bist_en[3]), .bist_men, .bist_wen, .bist_addr, .bist_wdata (bist_wdata[31:0]),
     .bist_rdata (bist_rdata_wgt1), .active (active[3])
   );
 
   flcs_sram_1p512x64 u_pat (
-    .clk, .rst_n, .men (1'b0), .wen (1'b0), .addr ('0), .wdata ('0), .bmask ('0), .rdata (),
+    .clk, .rst_n, .scan_en (1'b0), .men (1'b0), .wen (1'b0), .addr ('0), .wdata ('0), .bmask ('0), .rdata (),
     .bist_en (bist_en[4]), .bist_men, .bist_wen, .bist_addr, .bist_wdata,
     .bist_rdata (bist_rdata_pat), .active (active[4])
   );
 
   flcs_sram_1p256x64 u_acc0 (
-    .clk, .rst_n, .men (1'b0), .wen (1'b0), .addr ('0), .wdata ('0), .bmask ('0), .rdata (),
+    .clk, .rst_n, .scan_en (1'b0), .men (1'b0), .wen (1'b0), .addr ('0), .wdata ('0), .bmask ('0), .rdata (),
     .bist_en (bist_en[5]), .bist_men, .bist_wen, .bist_addr (bist_addr[7:0]), .bist_wdata,
     .bist_rdata (bist_rdata_acc0), .active (active[5])
   );
 
   flcs_sram_1p256x64 u_acc1 (
-    .clk, .rst_n, .men (1'b0), .wen (1'b0), .addr ('0), .wdata ('0), .bmask ('0), .rdata (),
+    .clk, .rst_n, .scan_en (1'b0), .men (1'b0), .wen (1'b0), .addr ('0), .wdata ('0), .bmask ('0), .rdata (),
     .bist_en (bist_en[6]), .bist_men, .bist_wen, .bist_addr (bist_addr[7:0]), .bist_wdata,
     .bist_rdata (bist_rdata_acc1), .active (active[6])
   );
 
   flcs_sram_1p256x64 u_acc2 (
-    .clk, .rst_n, .men (1'b0), .wen (1'b0), .addr ('0), .wdata ('0), .bmask ('0), .rdata (),
+    .clk, .rst_n, .scan_en (1'b0), .men (1'b0), .wen (1'b0), .addr ('0), .wdata ('0), .bmask ('0), .rdata (),
     .bist_en (bist_en[7]), .bist_men, .bist_wen, .bist_addr (bist_addr[7:0]), .bist_wdata,
     .bist_rdata (bist_rdata_acc2), .active (active[7])
   );
 
   flcs_sram_1p256x64 u_hst (
-    .clk, .rst_n, .men (1'b0), .wen (1'b0), .addr ('0), .wdata ('0), .bmask ('0), .rdata (),
+    .clk, .rst_n, .scan_en (1'b0), .men (1'b0), .wen (1'b0), .addr ('0), .wdata ('0), .bmask ('0), .rdata (),
     .bist_en (bist_en[8]), .bist_men, .bist_wen, .bist_addr (bist_addr[7:0]), .bist_wdata,
     .bist_rdata (bist_rdata_hst), .active (active[8])
   );
