@@ -21,6 +21,11 @@ module tb_update #(
 
   always #4.1665 clk = ~clk;
 
+  // The tasks drive the engine's inputs a little after the clock edge, as a
+  // register would. Registers behind the engine's clock gates would
+  // otherwise race a change made exactly at the edge.
+  localparam real DRIVE_DELAY = 0.5;
+
   // ==========================================================================
   // Engine
   // ==========================================================================
@@ -239,27 +244,27 @@ module tb_update #(
   // ==========================================================================
 
   task automatic host_write(input logic [11:0] address, input logic [31:0] data);
-    host_req   <= 1'b1;
-    host_we    <= 1'b1;
-    host_addr  <= address;
-    host_wdata <= data;
+    host_req   <= #DRIVE_DELAY 1'b1;
+    host_we    <= #DRIVE_DELAY 1'b1;
+    host_addr  <= #DRIVE_DELAY address;
+    host_wdata <= #DRIVE_DELAY data;
     @(posedge clk);
     while (!host_gnt) begin
       @(posedge clk);
     end
-    host_req <= 1'b0;
-    host_we  <= 1'b0;
+    host_req <= #DRIVE_DELAY 1'b0;
+    host_we  <= #DRIVE_DELAY 1'b0;
   endtask
 
   task automatic host_read(input logic [11:0] address, output logic [31:0] data);
-    host_req  <= 1'b1;
-    host_we   <= 1'b0;
-    host_addr <= address;
+    host_req  <= #DRIVE_DELAY 1'b1;
+    host_we   <= #DRIVE_DELAY 1'b0;
+    host_addr <= #DRIVE_DELAY address;
     @(posedge clk);
     while (!host_gnt) begin
       @(posedge clk);
     end
-    host_req <= 1'b0;
+    host_req <= #DRIVE_DELAY 1'b0;
     @(posedge clk);
     while (!host_rvalid) begin
       @(posedge clk);
@@ -268,12 +273,12 @@ module tb_update #(
   endtask
 
   task automatic run_clear();
-    clear_active <= 1'b1;
+    clear_active <= #DRIVE_DELAY 1'b1;
     for (int j = 0; j < BINS; j++) begin
-      clear_addr <= 9'(j);
+      clear_addr <= #DRIVE_DELAY 9'(j);
       @(posedge clk);
     end
-    clear_active <= 1'b0;
+    clear_active <= #DRIVE_DELAY 1'b0;
     @(posedge clk);
   endtask
 
@@ -470,9 +475,9 @@ module tb_update #(
     first_hold      = 0;
     singular_before = singular_pulses;
     update_cycles   = 0;
-    upd_start <= 1'b1;
+    upd_start <= #DRIVE_DELAY 1'b1;
     @(posedge clk);
-    upd_start <= 1'b0;
+    upd_start <= #DRIVE_DELAY 1'b0;
     while (!upd_done) begin
       @(posedge clk);
       update_cycles++;
@@ -541,7 +546,7 @@ module tb_update #(
     load_patterns();
     mark_tables(0);
     done_pulses = 0;
-    upd_auto <= 1'b1;
+    upd_auto <= #DRIVE_DELAY 1'b1;
     while (done_pulses == 0) begin
       @(posedge clk);
     end
@@ -551,7 +556,7 @@ module tb_update #(
       $error("upd_auto did not start a second update");
       errors++;
     end
-    upd_auto <= 1'b0;
+    upd_auto <= #DRIVE_DELAY 1'b0;
     while (done_pulses == 1) begin
       @(posedge clk);
     end
