@@ -45,6 +45,11 @@ set_keep_registers
 set_design_rules -same_polarity
 set_thread_count $::env(THREADS)
 
+# A count run keeps the named modules whole, to report cells by unit.
+if {[info exists ::env(SYNTH_KEEP)] && $::env(SYNTH_KEEP) ne ""} {
+    set_keep_hierarchy -in_place {*}$::env(SYNTH_KEEP)
+}
+
 link_design $top
 read_sdc -read_dir /opt/signoff $::env(DESIGN_SDC)
 
