@@ -100,6 +100,23 @@ $(EQ_DIR)/3_place.proved: $(FLOW_DIR)/3_place.v $(SYNTH_DIR)/$(TOP).v $(EQ_STAMP
 	$(call run_equivalence,$(EQ_DIR)/3_place,$(FLOW_DIR)/3_place.v,scan)
 	touch $@
 
+# ---------------------------------------------------------------- size by unit
+# A second synthesis keeps the units whole, so that its cells can be
+# counted by unit for the planned size. The layout never reads it.
+UNITS_DIR           = $(BUILD)/units
+UNIT_MODULES        = flcs_intake flcs_photon flcs_update flcs_corr flcs_corr_queue flcs_corr_sched \
+                      flcs_corr_mac flcs_spi flcs_regs flcs_mbist flcs_clkrst
+
+.PHONY: unit-counts
+
+unit-counts: SYNTH_DIR = $(UNITS_DIR)
+unit-counts: export SYNTH_KEEP = $(UNIT_MODULES)
+unit-counts:
+	rm -rf $(UNITS_DIR) && mkdir -p $(UNITS_DIR)
+	$(run_synth)
+	python3 scripts/unit_counts.py --netlist $(UNITS_DIR)/$(TOP).v --cells $(UNITS_DIR)/cells.rpt \
+	    | tee $(UNITS_DIR)/units.rpt
+
 # ---------------------------------------------------------------- layout
 # Each stage starts from the database of the one before.
 $(FLOW_DIR)/1_synth.odb: $(SYNTH_DIR)/$(TOP).v \
