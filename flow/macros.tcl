@@ -67,21 +67,13 @@ proc put_macro {inst x y orient} {
 # acc0 and acc1 with pins down over acc2 and hst with pins up, the MAC
 # lanes in the channel between. The pairs stand a corridor apart, because
 # the macros block every vertical layer and the channel's nets must reach
-# the logic below. West of the keep-out when the rows fit with at least a
-# channel between the pairs, the corridor narrowed to the room there is,
-# else just south of the keep-out with the full corridor. The keep-out
-# blocks every layer but TopMetal2, so the room between the rows and the
-# keep-out carries every vertical route east of the corridor.
-set west_room [expr {$core_w - $keepout_side - $corr_east_room - $macro_halo - $site_w - 2 * $acc_w}]
-if {$west_room >= $macro_channel} {
-    set pair_gap [expr {min($corr_gap, $west_room)}]
-    set corr_x   [expr {$core_w - $keepout_side - $corr_east_room - 2 * $acc_w - $pair_gap - $site_w}]
-    set corr_top [expr {$core_h - $north_strip}]
-} else {
-    set pair_gap $corr_gap
-    set corr_x   [expr {$core_w - $macro_halo - 2 * $acc_w - $pair_gap - $site_w}]
-    set corr_top [expr {$core_h - $keepout_side - $macro_channel}]
-}
+# the logic below. The rows sit just south of the keep-out, flush with the
+# east halo. West of it, the keep-out and the rows left only the corridor
+# and a strip beside the keep-out for every vertical route past the rows,
+# which global routing could not fit.
+set pair_gap $corr_gap
+set corr_x   [expr {$core_w - $macro_halo - 2 * $acc_w - $pair_gap - $site_w}]
+set corr_top [expr {$core_h - $keepout_side - $macro_channel}]
 set upper_y [expr {$corr_top - $acc_h}]
 set lower_y [expr {$upper_y - $mac_channel - $acc_h}]
 
@@ -141,20 +133,17 @@ foreach inst $macros {
         [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
 }
 
-# ---------------------------------------------------------------- corridors
+# ---------------------------------------------------------------- corridor
 # Every vertical route between the MAC channel and the south half passes
-# the corridor between the pairs or the room east of them, on Metal2 and
-# Metal4. Soft blockages beside the lower row keep the placer's cells out,
-# so their tracks stay free for those routes.
+# the corridor between the pairs on Metal2 and Metal4. A soft blockage
+# beside the lower row keeps the placer's cells out, so its tracks stay
+# free for those routes.
 set halo_dbu    [expr {round($macro_halo * $dbu)}]
 set corridor_y0 [expr {[[$acc2 getBBox] yMin] - $halo_dbu}]
 set corridor_y1 [expr {[[$acc2 getBBox] yMax] + $halo_dbu}]
 set corridor [odb::dbBlockage_create $block [expr {[[$acc2 getBBox] xMax] + $halo_dbu}] $corridor_y0 \
     [expr {[[$hst getBBox] xMin] - $halo_dbu}] $corridor_y1]
 $corridor setSoft
-set east_room [odb::dbBlockage_create $block [expr {[[$hst getBBox] xMax] + $halo_dbu}] $corridor_y0 \
-    [expr {[$core xMax] - round($keepout_side * $dbu)}] $corridor_y1]
-$east_room setSoft
 
 # Rows under the macros and their halos are cut, so no rail runs below
 # a macro.
