@@ -71,6 +71,8 @@ first global route.
    C6    C4 with a 160 um channel, Metal2 cut 0.5, Metal3 0.3     3         3      7.94
    C7    C6 with an east room of 70 um                            7         7      7.97
    C8    C6 with the rows 20 um off the west edge again           9         9      8.01
+   C9    C8 on the gated RTL (core 2379.84 x 1984.50 um)          1,041     861    --
+   C10   C9 with the rows just south of the keep-out              4         4      --
    ====  =======================================================  ========  =====  ========
 
 A region adjustment of the Metal2 cut over the corridor was tried with C2
@@ -85,15 +87,30 @@ here.
 
 The rows flush with the west edge broke the floorplan rule that every macro
 keeps its 20 um halo inside the core, which the floorplan check enforces, so
-the flow keeps C8: the rows 20 um from the west edge, an east room of 80 um
+C8 was kept until the gated RTL (section 4): the rows 20 um from the west edge, an east room of 80 um
 to the keep-out, a corridor of 238.6 um, a 160 um MAC channel, soft
 blockages beside the lower row on both sides, and cuts of 0.5 on Metal2, 0.3
 on Metal3 and 0.15 above. The last tracks lie at the corridor's mouths
 beside ``acc2``.
 
+4 Gated RTL
+===========
+
+The RTL with the idle clock gates (section RTL freeze of the plan) has 1.3%
+less cell area, so the core came out 5 um narrower and the corridor 5 um
+narrower with it. C9 overflowed again by 1,041 tracks in the corridor and
+the east strip, short of Metal2, and a Metal2 cut of 0.4 in place of 0.5
+cut that to 34. The corridor and the strip were therefore at their limit.
+The plan allows the rows just south of the keep-out, which it meant for a
+narrow core. There the rows have the whole core width, the corridor is
+300 um and nothing stands east of the rows, so the vertical routes have
+room, and C10 ended with 4 tracks on 4 edges. The flow keeps C10. The 100 um
+strip between the rows and the north edge is no longer needed, because the
+area north of the rows is the keep-out's height.
+
 4 Open
 ======
 
-The overflow is not zero on every placement: C6, C7 and C8 differ by
-at most 20 um of macro placement and end at 3, 7 and 9 tracks, all on gcell edges with free
-tracks. The final layout's figure is given in the run table.
+The overflow is not zero: C6 to C8 and C10 end at 3 to 9 tracks, all on
+gcell edges with free tracks. The final layout's figure is given in the run
+table.
