@@ -96,15 +96,17 @@ timing-final: $(FLOW_DIR)/reports/7_final_timing.rpt
 
 $(FLOW_DIR)/reports/7_final_timing.rpt: $(FLOW_DIR)/7_final.odb \
                                         $(call stamp,timing_final,$(TIMING_INPUTS),$(BACKEND_VALUES))
-	status=0; \
+	rm -f $(foreach m,$(TIMING_MODES),$(foreach c,$(TIMING_CORNERS),$(FLOW_DIR)/reports/7_final_$(m)_$(c)_summary.rpt))
+	status=0; pids=; \
 	for mode in $(TIMING_MODES); do \
 	    for corner in $(TIMING_CORNERS); do \
 	        env TIMING_STAGE=7_final TIMING_MODE=$$mode TIMING_CORNER=$$corner \
 	            $(PNR_TOOL) -no_splash -threads 1 -exit -log $(FLOW_DIR)/7_final_timing_$${mode}_$$corner.log \
 	            flow/timing.tcl > /dev/null & \
+	        pids="$$pids $$!"; \
 	    done; \
 	done; \
-	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
 	test $$status -eq 0
 	for mode in $(TIMING_MODES); do \
 	    for corner in $(TIMING_CORNERS); do \
