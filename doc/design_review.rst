@@ -126,6 +126,32 @@ covers it. Testbench runs are named by their ``+test`` argument.
      - Clock gates written in the RTL, one per FIFO word and on the wide enabled registers, open during reset.
      - the gated-flop measurement (93.4% at synthesis)
 
+   * - RV-1
+     - After rst_n every registered unit enable was 0, so the clear's writes, a host read of a stopped correlator and BIST registers below a unit gate got no clock edge.
+     - high
+     - No macro input, read-data or BIST register sits below a unit gate. Each SRAM wrapper gates its macro, read data and BIST registers from the root with their own enables, and every host-visible register group has a gate opened by the synchronized host request, the clear or the BIST result.
+     - review (read-back of every table after the clear), gate simulation from all ones and random starts, BIST on the final netlist
+   * - RV-2
+     - The front-end input registers and the gate-enable registers were not on the ungated list, so the write-side gate would never reopen after idle.
+     - medium
+     - The front-end input registers and every gate-enable register are on ungated branches (the ungated table of the plan's clock section).
+     - idle (several hundred idle bins, then photons at full rate with every record counted), in RTL and gate simulation
+   * - RV-3
+     - A skipped zero sample left stale history, and a written zero sample accessed hst in idle.
+     - medium
+     - The zero state of each history word is kept in flops; a zero over a zero word is skipped, a zero over a non-zero word is written.
+     - multitau (idle gaps shorter and longer than stage spans against the model), idle (no macro enabled)
+   * - RV-4
+     - A 10 ns output delay in capture at 8.333 ns left -9.5 ns for a one-cycle check, and a multicycle count without fixed pulse positions could be optimistic.
+     - medium
+     - The capture procedure fixes launch at the start of the 40 ns tester cycle, capture 8.333 ns later and the strobe at 30 ns; outputs are timed as three-cycle paths.
+     - sign-off output_setup and output_hold in capture at every corner; scan capture simulation on the final netlist
+   * - RV-5
+     - The plan put no flop of the SPI domain on an ungated branch, while the RTL leaves its 59 flops ungated; the review found no failing case, since spi_sck takes no edge while spi_csn is high.
+     - low
+     - The plan lists the SPI flops among the ungated groups, with the reason (no edge to save, and a 2.75 ns path from spi_csn into a gate's enable).
+     - idle power measurement (SPI quiet); gated-flop measurement
+
 2 Status
 ========
 

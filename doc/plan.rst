@@ -49,21 +49,50 @@ and internal buses are given in the unit boundaries document.
 update engine (1 to 4). It is chosen at the first full synthesis to bring the
 core nearest 32,000 cells. The counts for each value tried are recorded in the
 run records, and the value is 1. Each multiplier adds about 9,500 cells, and
-even at 1 the netlist holds about 75,000 cells, so no value comes near the
-planned size (section 2.1).
+even at 1 the netlist holds about 60,000 cells, so no value comes near the
+first planned size (section 2.1).
 
 2.1 Size against the plan
 -------------------------
 
-The plan's estimate of 32,000 cells left out most of the logic around the
-memories. The synthesized netlist at one multiplier holds about 14,300
-registers against the plan's 11,000, and about 17,800 of its cells are the
-enable multiplexers of registers without a clock gate, since the kit has no
-flip-flop with an enable pin. The largest units are the update engine (about
-21,000 cells at one multiplier), the correlator (about 18,700 with its bin
-queue and pending half samples in flops) and the intake (about 14,000, most of
-it the 5,632 FIFO flops and their read multiplexers). The count stays within
-the locked ceiling of 1.5 times 64,000 cells.
+The first plan estimated 32,000 cells. The synthesized netlist at one
+multiplier holds 59,869 cells and 14,151 flops, and the planned size is
+corrected to that figure. The cells and flops of each unit are given in the
+following table, from a synthesis of the same RTL with the units kept whole
+(``make unit-counts``), which gives 60,226 cells. Each unit includes the
+wrappers of its macros, and the area is the synthesized standard-cell area
+before scan and layout.
+
+.. table:: Cells by unit at synthesis
+
+   ==========================  ========  ======  ==========
+   Unit                        Cells     Flops   Area (um2)
+   ==========================  ========  ======  ==========
+   Update engine               21,347    2,350   290,405
+   Correlator, of which        18,538    4,119   338,569
+   - multi-tau schedule        7,121     1,704   133,155
+   - MAC lanes                 6,613     691     91,622
+   - bin queue                 2,285     1,108   66,724
+   Intake                      13,876    6,249   393,252
+   Photon path 0               1,779     444     34,154
+   Photon path 1               1,778     444     34,242
+   Registers                   1,404     234     22,435
+   Memory BIST                 1,076     197     18,010
+   SPI slave                   342       109     7,774
+   Clocks and resets           18        5       399
+   Chip                        60,226    14,151  1,139,774
+   ==========================  ========  ======  ==========
+
+The first estimate left out most of the logic around the memories. The two
+FIFOs alone hold 5,632 flops and their read multiplexers, against a plan that
+counted about 11,000 flops for the whole chip. The update engine's 32x32
+multiplier, reciprocal and 2x2 inverse datapaths, with their pipeline
+registers, are about 21,000 cells at one multiplier. The correlator keeps the
+zero state of 256 history words, the pending half samples of 15 stages and a
+16-entry bin queue in flops, about 4,100 flops. The kit has no flip-flop with
+an enable pin, so every register without a clock gate of its own costs an
+enable multiplexer. Nothing was added to reach or cut to meet a size, and the
+count stays within the locked ceiling of 1.5 times 64,000 cells.
 
 3 Data path
 ===========
@@ -266,8 +295,10 @@ The history macro ``hst`` holds the past samples of every stage. With strobes
 running and no photons every bin is a zero sample. A stage whose new sample
 has zero B channels adds nothing to its accumulators, so its read-modify-write
 is skipped. A zero sample written over a history word that already holds zero
-is skipped too. After a clear the history is all zero, so an idle chip with
-strobes running enables no macro.
+is skipped too, and a zero sample over a word that holds a non-zero sample is
+written. The zero state of each of the 256 words is kept in flops, so the
+decision needs no read of the macro. After a clear the history is all zero,
+so an idle chip with strobes running enables no macro.
 
 7 Clocks and resets
 ===================
@@ -293,8 +324,43 @@ The ``clk_core`` tree has its root at the centre of the core. The unit clock
 gates sit next to the root and take registered enables, so their gating check
 sees the short latency of the root. A gate closes only when its unit's
 pipeline is empty and no request is pending. Register groups with their own
-enables get gates inferred by synthesis, which brings the share of gated flops
-above 90%.
+enables have their own gates below.
+
+Only the trunk from each root to its first gates runs in every cycle. The
+flops that stay on an ungated branch are listed in the following table, and
+every other flop is behind a gate (97.7% of 14,151 at synthesis).
+
+.. table:: Flops on ungated branches
+
+   ===========================================  ======  =====
+   Group                                        Clock   Flops
+   ===========================================  ======  =====
+   synchronizers and the request edge register  core    143
+   status hold counters                         core    20
+   reset logic and FIFO reset handshake         core    7
+   gate-enable registers                        core    19
+   front-end input registers                    fe      25
+   synchronizers                                fe      40
+   reset handshake                              fe      3
+   gate-enable registers                        fe      14
+   SPI shift register and transfer state        spi     59
+   ===========================================  ======  =====
+
+The SPI flops take no edge while ``spi_csn`` is high, because the host stops
+``spi_sck`` between transfers, so a gate would have no edge to save and would
+put ``spi_csn`` on a 2.75 ns path into its enable.
+
+Each macro's clock pins are behind a gate opened with the macro's own
+enables, BIST included, and its read-data register behind a gate opened by
+the registered read flag. Both gates hang from the core clock at the same
+depth, so the tree balances the macro's clock-to-output path into the
+register. The BIST registers of each wrapper have a gate opened by the BIST
+enable and its two delayed copies. The ``fe_clk`` write side has a gate at
+its root, opened by the registered ``fe_sync`` and ``fe_valid`` bits, the
+registered write enable and a pending loss event, so the 525 FIFO word gates
+see a clock only in a cycle that writes. A gate above host-visible registers
+also opens for the synchronized host request, and the clear sequencer's gate
+for the clear.
 
 In ``shift`` and ``capture`` the pin ``test_mode`` is 1, and the clock muxes
 put the ``fe_clk`` and ``spi_sck`` domains on ``clk_core``.
@@ -317,8 +383,15 @@ in the interface specification.
 
 The core is a rectangle with an aspect ratio of 1.2 to 1 (width to height) at
 53% utilization, counted as standard-cell and macro area over the core area
-with the keep-out included. The outline is fixed from the measured area of the
-first full placement, which is recorded in the run records.
+with the keep-out included. The floorplan sizes it from the synthesized cell
+area with scan flops in place of plain ones, grown by 13.5% for the clock
+trees, timing repair and hold buffers. That growth was measured on the first
+routed layouts, where the routed cells came to 1,529,806 um2 against
+1,347,422 um2 after scan. The die adds about 390 um on each side for the core ring,
+pads, bond pads and seal ring, rounded up to whole microns. The limits hold
+the die to 8,788,300 um2, the 53% outline of the frozen RTL, and a core that
+would exceed it loses rows until it fits. For the gated RTL the core is
+2379.84 x 1984.50 um in a die of 3161 x 2771 um.
 
 8.2 Macro placement
 -------------------
@@ -326,17 +399,24 @@ first full placement, which is recorded in the run records.
 The macros are placed from the data flow, with their pin edges facing the
 logic that uses them. A macro can be mirrored but never turned by 90 degrees.
 
-* The correlator is placed north: ``acc0`` and ``acc1`` with pins down,
-  ``acc2`` and ``hst`` below them mirrored with pins up, and the MAC lanes in
-  the channel between the rows. A strip of about 100 um is left between the
-  rows and the north edge of the core for the signals of the north pads and
-  the clock entry.
+* The correlator is placed just south of the keep-out, against the east
+  halo: ``acc0`` and ``acc1`` with pins down, ``acc2`` and ``hst`` below them
+  mirrored with pins up, and the MAC lanes in a 160 um channel between the
+  rows. The pairs stand 300 um apart. A soft blockage keeps cells out of the
+  corridor beside the lower row, whose Metal2 and Metal4 tracks carry the
+  routes between the channel and the south half of the core.
 * ``hist0`` and ``wgt0`` are placed west near the detector 0 pads, ``hist1``
   and ``wgt1`` south near the detector 1 pads, each pair facing its photon path.
 * ``pat`` is placed centrally with the update engine beside it.
 
 Macros keep a halo of at least 20 um, and channels between facing macros are
-at least 40 um wide.
+at least 40 um wide. The rows first stood west of the keep-out, with a 100 um
+strip to the north edge, as the first plan put them on a core of more than
+2.04 mm. There the rows and the keep-out left only the corridor and a narrow
+strip beside the keep-out for every vertical route past the rows, and global
+routing overflowed by more than 1,000 tracks. South of the keep-out the rows
+have the core's whole width, and nothing blocks the routes east of them. The
+run records give the variants and their overflow.
 
 8.3 Keep-out
 ------------
@@ -387,3 +467,29 @@ report, a review finding or a failing test, and its commit names that reason.
 
 The outline of the frozen design's first full pass and the outline that 53%
 utilization gives are recorded with the run records.
+
+The changes after the freeze are listed in the following table with their
+reasons. Each commit names the same reason.
+
+.. table:: RTL changes after the freeze
+
+   =================================================  ===========================================
+   Change                                             Reason
+   =================================================  ===========================================
+   macro clock, read-data and BIST registers of       idle power 29.2% of full load against 15%
+   each SRAM wrapper behind their own gates           (idle power record of layout B6); RV-1
+   write-side root gate on ``fe_clk``, loss           idle power of the ``fe_clk`` tree (same
+   counters clocked only on a change                  record); RV-2
+   photon path request flags, read returns and        idle power, about 800 flops on the free
+   write records behind gates                         ``clk_core`` tree (same record)
+   update engine control registers behind a gate      idle power; RV-1
+   correlator bin count, host registers, capture      idle power; RV-1
+   flags and MAC lanes behind gates
+   register file clear, transaction, flags and        idle power; RV-1
+   BIST result behind gates
+   =================================================  ===========================================
+
+The function at the pins is unchanged. The testbench, equivalence,
+crossings and gate simulation from all ones and random starts passed on the
+changed RTL, and the review of the changed clock structure is kept in the
+review table (RV-1 to RV-5).
