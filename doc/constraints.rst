@@ -113,29 +113,83 @@ period (the design review, DR-8).
 each of these outputs for at least 16 core cycles after every change, and
 the testbench asserts that hold time in every run.
 
-3.2 Test budgets
-----------------
+3.2 Shift budgets
+-----------------
 
-In ``shift`` and ``capture`` every data port is timed against ``clk_core``
-with a quarter of the period each way, as the following table gives.
-``rst_n`` is bounded as in section 4.
+In ``shift`` every data port is timed against ``clk_core`` with a quarter of
+the 40 ns period each way, as the following table gives. ``rst_n`` is bounded
+as in section 4.
 
-.. table:: Test port budgets
+.. table:: Shift port budgets
 
-   =======================================  ===========  ========  ==========
-   Ports                                    Mode         Min (ns)  Max (ns)
-   =======================================  ===========  ========  ==========
-   scan_in, fe_*, spi_csn, spi_mosi         ``shift``    2.0       10.0
-   scan_out, spi_miso, irq, status          ``shift``    0.0       10.0
-   scan_in, fe_*, spi_csn, spi_mosi         ``capture``  0.416     2.084
-   scan_out, spi_miso, irq, status          ``capture``  0.0       2.084
-   =======================================  ===========  ========  ==========
+   =======================================  ========  ==========
+   Ports                                    Min (ns)  Max (ns)
+   =======================================  ========  ==========
+   scan_in, fe_*, spi_csn, spi_mosi         2.0       10.0
+   scan_out, spi_miso, irq, status          0.0       10.0
+   =======================================  ========  ==========
 
-Note that the outputs in ``capture`` leave 8.333 - 2.084 - 0.25 = 6.0 ns for
-the clock pad, the clock tree, the flop and the output pad. The
-``sg13g2_IOPadOut16mA`` takes 3.7 ns into 5 pF at the slow corner, so the
-registers that drive ``scan_out``, ``spi_miso``, ``irq`` and ``status`` must be
-placed next to their pads and reached early by the clock tree.
+3.3 Capture budgets
+-------------------
+
+A capture pattern is applied in 40 ns tester cycles. The chains are loaded
+with ``scan_en`` at 1, the inputs are forced one tester cycle ahead of the
+launch edge with ``scan_en`` at 0, and the capture cycle then carries two
+pulses of ``clk_core`` one core period apart. The outputs are masked between
+the two pulses and strobed 10 ns before the end of the cycle. The following
+table gives the times of the capture cycle.
+
+.. table:: Capture cycle
+
+   =============================  ==================================
+   Event                          Time (ns)
+   =============================  ==================================
+   inputs and ``scan_en`` forced  5.0 in the tester cycle before
+   launch pulse, rising edge      0.0
+   capture pulse, rising edge     8.333
+   output strobe                  30.0
+   next pulse, earliest           40.0
+   =============================  ==================================
+
+The capture port budgets are given in the following table. Inputs keep a
+quarter of the period (5% and 25% of 8.333 ns), which is conservative because
+the inputs are held through the whole capture cycle.
+
+.. table:: Capture port budgets
+
+   ================================  ========  ========  =====================
+   Ports                             Min (ns)  Max (ns)  Setup, hold (cycles)
+   ================================  ========  ========  =====================
+   scan_in, fe_*, spi_csn, spi_mosi  0.416     2.084     1, 0
+   scan_out, spi_miso, irq, status   0.0       10.0      3, 0
+   ================================  ========  ========  =====================
+
+An output that the capture edge launches is strobed 30.0 - 8.333 = 21.7 ns
+later. No output pad can settle within one period, because the
+``sg13g2_IOPadOut16mA`` alone takes 3.7 ns into 5 pF at the slow corner after
+2.5 to 2.9 ns of clock insertion. The outputs are therefore timed to the
+strobe as three-cycle paths (``set_multicycle_path 3 -setup`` from
+``clk_core`` to the output ports, with ``-hold 2`` to keep the hold check on
+the launching edge). With the 10 ns output delay this leaves
+3 x 8.333 - 10.0 - 0.25 = 14.75 ns from the launching edge, 6.9 ns less than
+the tester allows. The hold check on the launching edge with a 0.0 ns output
+delay is conservative as well, because the next pulse comes at the earliest
+10 ns after the strobe. The exception names only the nine output ports, so
+every path between registers keeps its single-cycle check.
+
+The count of three rests on the pulse positions above. It is checked by the
+scan capture simulation of the final netlist (``make measure-capture``), which
+loads random patterns into the four chains, runs the capture cycle as given
+in the table, and unloads the chains. The simulation is annotated with the
+delays of the layout at the slow corner (late values) and at the fast corner
+(early values), with every timing check of the cells and macros active. A
+failed check makes its flop unknown. The simulation fails when an output is
+unknown at the strobe or changes after it before the next pulse, when a
+macro's timing check fails in a capture cycle, or when an unloaded bit is
+unknown. Before the clock tree is built, the clock is taken as ideal
+in the annotation, as in the timing of the placed stage. The macros are not
+on the chains, so their words and read registers are set to zero once the
+first load is in.
 
 4 Crossings and asynchronous inputs
 ===================================
@@ -231,6 +285,9 @@ Each also carries its reason as a comment in its constraint file.
                                                   selected
    multicycle 2 (hold 1) to irq,   func, mbist    outputs held 16 cycles
    status
+   multicycle 3 (hold 2) from      capture        outputs strobed 21.7 ns
+   clk_core to the test outputs                   after the capture edge
+                                                  (section 3.3)
    max delay 8.0 and no hold from  all            asynchronous reset
    rst_n
    max delay 8.0 and no hold       func, mbist    asynchronous clocks
