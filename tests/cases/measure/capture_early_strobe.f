@@ -1,0 +1,4 @@
+// ============================================================================
+// capture_early_strobe.f : outputs strobed between launch and capture
+// ============================================================================
++strobe_ns=6.0
