@@ -34,10 +34,32 @@ FINAL_DB            = $(FINAL_DIR)/$(FINAL_STAGE).odb
 FINAL_CHAINS        = $(FINAL_DIR)/$(FINAL_STAGE).chains
 SCAN_CHAINS        ?= $(FLOW_DIR)/scan_chains.txt
 
+# The capture simulation reads delays of the final database at both
+# corners, with the macros' own views.
+CAPTURE_LIBERTY_slow = $(MEASURE_LIBERTY) \
+                      $(foreach m,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+CAPTURE_LIBERTY_fast = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                      $(KIT_REF)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                      $(foreach m,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
+CAPTURE_DELAYS_slow = max
+CAPTURE_DELAYS_fast = min
+CAPTURE_SDC         = sdc/flcs_capture.sdc
+CAPTURE_PATTERNS   ?= 4
+
+# Before the clock tree the clock is ideal, as in the placed stage's timing.
+# The timer writes arcs that case analysis or a reset leaves out (the
+# scan_en tree among them) with zero delay unless it computes them.
+SDF_OPTIONS         = -compute_unused_arcs
+CAPTURE_CLOCK       = $(if $(filter 3_place,$(FINAL_STAGE)),ideal,propagated)
+
 # ---------------------------------------------------------------- tools
 MEASURE_PNR         = laypnr -no_splash -threads $(MEASURE_THREADS) -exit
 MEASURE_SIM         = poppy sim -nospecify +define+FUNCTIONAL --seed $(MEASURE_SEED) \
                       --threads $(MEASURE_THREADS) --build-threads $(MEASURE_THREADS)
+# With delays: the cell and macro models keep their specify blocks, negative
+# limits act, and a violated check makes its flop unknown.
+TIMED_SIM           = poppy sim --seed $(MEASURE_SEED) --threads $(MEASURE_THREADS) \
+                      --build-threads $(MEASURE_THREADS) +neg_tchk -tchk_xgen
 MEASURE_PY          = python3 -B $(MEASURE_SCRIPTS)
 
 # The kit's pad models declare the pad pin inout, so ring_cells.sv stands
@@ -62,11 +84,20 @@ xcheck_sim = $(MEASURE_SIM) --top xcheck_tb $(CELL_MODELS) $(SRAM_MODELS) $(SPI_
 bist_sim   = $(MEASURE_SIM) --top bist_tb $(CELL_MODELS) $(2) $(SPI_HOST) $(MEASURE_SCRIPTS)/bist_tb.sv $(1)
 scan_sim   = $(MEASURE_SIM) --top scan_tb $(CELL_MODELS) $(SRAM_MODELS) $(MEASURE_SCRIPTS)/scan_tb.sv -f $(2) $(1)
 bench_sim  = $(MEASURE_SIM) --top flcs_tb -I. $(CELL_MODELS) $(SRAM_MODELS) $(BENCH_FILES) +test=$(2) $(1)
+capture_sim = $(TIMED_SIM) --top capture_tb $(CELL_MODELS) $(SRAM_MODELS) $(MEASURE_SCRIPTS)/capture_tb.sv \
+             -f $(2) $(1) -sdf $(CAPTURE_DELAYS_$(3)):capture_tb.dut=$(4)
+capture_run = $(VERDICT) --name capture --label "$(FINAL_STAGE) $(1), $(CAPTURE_CLOCK) clock" \
+             --log $(MEASURE_DIR)/capture/$(FINAL_STAGE)_$(1).log -- \
+             $(call capture_sim,$(FINAL_NETLIST),$(MEASURE_DIR)/capture/chains.f,$(1),$(FINAL_DIR)/$(FINAL_STAGE)_$(1).sdf) \
+             +patterns=$(CAPTURE_PATTERNS)
+write_sdf   = env SDF_LIBERTY="$(CAPTURE_LIBERTY_$(2))" SDF_DB=$(1).odb SDF_SDC=$(CAPTURE_SDC) \
+             SDF_SPEF="$(wildcard $(1).spef)" SDF_RC=$(POWER_RC) SDF_CLOCK=$(CAPTURE_CLOCK) SDF_OPTIONS="$(SDF_OPTIONS)" SDF_OUT=$(1)_$(2).sdf \
+             $(MEASURE_PNR) $(MEASURE_SCRIPTS)/write_sdf.tcl > $(1)_$(2).sdf.log 2>&1 || (tail -5 $(1)_$(2).sdf.log; exit 1)
 
-.PHONY: measure measure-gating measure-xcheck measure-bist measure-scan measure-power \
-        measure-final test-measure
+.PHONY: measure measure-gating measure-xcheck measure-bist measure-scan measure-capture \
+        measure-power measure-final test-measure
 
-measure: measure-gating measure-xcheck measure-bist measure-scan measure-power
+measure: measure-gating measure-xcheck measure-bist measure-scan measure-capture measure-power
 
 # ---------------------------------------------------------------- final netlist
 measure-final: $(FINAL_NETLIST)
@@ -120,6 +151,22 @@ measure-scan: $(FINAL_NETLIST)
 	$(VERDICT) --name scan --label $(FINAL_STAGE) --log $(MEASURE_DIR)/scan/$(FINAL_STAGE).log -- \
 	    $(call scan_sim,$(FINAL_NETLIST),$(MEASURE_DIR)/scan/chains.f)
 
+# ---------------------------------------------------------------- scan capture
+# Random chain loads go through the capture procedure at each corner, with
+# the delays of the final database written for the capture mode.
+$(FINAL_DIR)/%_slow.sdf $(FINAL_DIR)/%_fast.sdf: $(FINAL_DIR)/%.v $(MEASURE_SCRIPTS)/write_sdf.tcl $(CAPTURE_SDC)
+	$(call write_sdf,$(FINAL_DIR)/$*,slow)
+	$(call write_sdf,$(FINAL_DIR)/$*,fast)
+
+measure-capture: $(FINAL_NETLIST) $(FINAL_DIR)/$(FINAL_STAGE)_slow.sdf
+	mkdir -p $(MEASURE_DIR)/capture
+	$(MEASURE_PY)/scan_lengths.py --chains $(FINAL_CHAINS) --netlist $(FINAL_NETLIST) \
+	    --liberty $(MEASURE_LIBERTY) --output $(MEASURE_DIR)/capture/chains.f
+	status=0; \
+	$(call capture_run,slow) || status=1; \
+	$(call capture_run,fast) || status=1; \
+	exit $$status
+
 # ---------------------------------------------------------------- power
 # Each run goes twice on the final netlist: once whole, which gives the
 # window from its FIGURE lines and must pass, and once with the activity
@@ -153,7 +200,7 @@ measure-power: $(FINAL_NETLIST)
 
 # ---------------------------------------------------------------- bad inputs
 # Each measurement must fail on its bad input for the stated reason.
-test-measure: $(SYNTH_NETLIST) $(FINAL_NETLIST)
+test-measure: $(SYNTH_NETLIST) $(FINAL_NETLIST) $(FINAL_DIR)/$(FINAL_STAGE)_slow.sdf
 	mkdir -p $(MEASURE_DIR)/test
 	$(VERDICT) --name gating --expect fail --reason "40.00 % of 10 flops" --log $(MEASURE_DIR)/test/gating_low.log -- \
 	    $(GATING) --netlist $(MEASURE_CASES)/gating_low.v
@@ -172,6 +219,12 @@ test-measure: $(SYNTH_NETLIST) $(FINAL_NETLIST)
 	    --liberty $(MEASURE_LIBERTY) --output $(MEASURE_DIR)/test/chains.f
 	$(VERDICT) --name scan --expect fail --reason "latency on.* chain 0\b" --log $(MEASURE_DIR)/test/scan.log -- \
 	    $(call scan_sim,$(MEASURE_DIR)/test/cut.v,$(MEASURE_DIR)/test/chains.f)
+	$(MEASURE_PY)/scan_lengths.py --chains $(FINAL_CHAINS) --netlist $(FINAL_NETLIST) \
+	    --liberty $(MEASURE_LIBERTY) --output $(MEASURE_DIR)/test/capture_chains.f
+	$(VERDICT) --name capture --expect fail --reason "outputs not settled at the strobe" \
+	    --log $(MEASURE_DIR)/test/capture.log -- \
+	    $(call capture_sim,$(FINAL_NETLIST),$(MEASURE_DIR)/test/capture_chains.f,slow,$(FINAL_DIR)/$(FINAL_STAGE)_slow.sdf) \
+	    -f $(MEASURE_CASES)/capture_early_strobe.f
 	$(VERDICT) --name power --expect fail --reason "; idle 40.0 % > 15 %" --log $(MEASURE_DIR)/test/power.log -- \
 	    $(MEASURE_PY)/power_summary.py --full $(MEASURE_CASES)/power_full.rpt \
 	    --idle $(MEASURE_CASES)/power_idle_busy.rpt --partial $(MEASURE_CASES)/power_partial.rpt
