@@ -197,6 +197,15 @@ measure-power: $(FINAL_NETLIST)
 	    --saifs $(foreach run,$(POWER_RUNS),$(MEASURE_DIR)/power/$(run)/nets.saif) --netlist $(FINAL_NETLIST) \
 	    --source "$(FINAL_STAGE), windows of at most $(POWER_LONGEST_US) us" \
 	    --report $(MEASURE_DIR)/power/summary.rpt
+	for run in idle workload; do \
+	    env POWER_LIBERTY="$(POWER_LIBERTY)" POWER_DB=$(FINAL_DB) POWER_SDC=$(SDC_FUNC) \
+	        POWER_SPEF="$(wildcard $(FINAL_DIR)/$(FINAL_STAGE).spef)" POWER_SAIF=$(MEASURE_DIR)/power/$$run/pins.saif \
+	        POWER_SCOPE=flcs_tb/dut $(MEASURE_PNR) $(MEASURE_SCRIPTS)/power_trees.tcl \
+	        > $(MEASURE_DIR)/power/$$run/trees.log 2>&1 || exit 1; \
+	    $(MEASURE_PY)/power_trees.py --netlist $(FINAL_NETLIST) --liberty $(POWER_LIBERTY) \
+	        --power $(MEASURE_DIR)/power/$$run/trees.log > $(MEASURE_DIR)/power/$$run/trees.rpt || exit 1; \
+	done
+	cat $(MEASURE_DIR)/power/idle/trees.rpt
 
 # ---------------------------------------------------------------- bad inputs
 # Each measurement must fail on its bad input for the stated reason.
@@ -206,6 +215,9 @@ test-measure: $(SYNTH_NETLIST) $(FINAL_NETLIST) $(FINAL_DIR)/$(FINAL_STAGE)_slow
 	    $(GATING) --netlist $(MEASURE_CASES)/gating_low.v
 	$(VERDICT) --name gating --expect fail --reason "cannot read" --log $(MEASURE_DIR)/test/gating_broken.log -- \
 	    $(GATING) --netlist $(MEASURE_CASES)/gating_broken.v
+	$(VERDICT) --name trees --expect fail --reason "not in the netlist" --log $(MEASURE_DIR)/test/trees_unknown.log -- \
+	    $(MEASURE_PY)/power_trees.py --netlist $(MEASURE_CASES)/gating_low.v --liberty $(MEASURE_LIBERTY) \
+	        --power $(MEASURE_CASES)/trees_unknown.rpt
 	$(VERDICT) --name gating --label gating_high.v --log $(MEASURE_DIR)/test/gating_high.log -- \
 	    $(GATING) --netlist $(MEASURE_CASES)/gating_high.v
 	$(EDIT) --netlist $(SYNTH_NETLIST) --edit $(MEASURE_CASES)/xcheck_unreset.edit \
