@@ -44,6 +44,25 @@ report_clock_latency -digits 3 > ${prefix}_latency.rpt
 report_clock_skew -digits 3 > ${prefix}_skew.rpt
 report_port_registers ${prefix}_port_registers.rpt
 
+# ---------------------------------------------------------------- macro clocks
+# Each macro's clock and its read-data register's clock pass one gate each,
+# and the tree must bring them in together, or the read path loses slack.
+set channel [open ${prefix}_macro_clocks.rpt w]
+puts $channel [format "%-36s %8s %8s %8s" wrapper macro reg_min reg_max]
+foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13*"] {
+    set macro_pin [get_pins [get_full_name $macro]/A_CLK]
+    set wrapper [string range [get_full_name $macro] 0 end-[string length .u_macro]]
+    set arrivals {}
+    foreach pin [get_pins -quiet "$wrapper.rdata_reg*/CLK"] {
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    if {[llength $arrivals] > 0} {
+        puts $channel [format "%-36s %8.3f %8.3f %8.3f" $wrapper [get_property $macro_pin arrival_max_rise] \
+            [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    }
+}
+close $channel
+
 set line [format "TIMING %-8s %-7s %-4s setup_wns %7.3f setup_tns %9.3f hold_wns %7.3f hold_tns %9.3f" \
     $stage $mode $corner \
     [sta::worst_slack -max] [sta::total_negative_slack -max] \
