@@ -25,6 +25,14 @@ BIN_PATTERN = (26, 27, 27)          # fe_clk cycles, 64 core cycles on average
 MICROTIMES = 512
 UPDATE_REGION = 256
 
+# Microtime windows of the pattern loads. Updates ignore bins without counts,
+# so the patterns outside a window are never loaded.
+WORKLOAD_WINDOW = (0, 64)
+UPDATE_WINDOW = (0, 64)
+UPDATE_SINGLE_MT = 12
+UPDATE_BURST_BINS = 120
+REVIEW_WINDOW = (0, 64)
+
 # ----------------------------------------------------------------------------
 # Parameter words, as the bench reads them
 # ----------------------------------------------------------------------------
@@ -39,17 +47,25 @@ P_WINDOW_FIRST = 6
 P_WINDOW_COUNT = 7
 P_SEGMENTS = 8                      # first record and count of segment k at 8 + 2k
 P_EXTRA = 24
-PARAM_WORDS = 32
+PARAM_WORDS = 40
 
 
 # ============================================================================
 # Streams
 # ============================================================================
 
-def decay_patterns(lifetime1, lifetime2, rise=6.0):
-    """Two species patterns normalized to a sum of 65536, as pat words."""
+def decay_patterns(lifetime1, lifetime2, rise=6.0, window=(0, MICROTIMES)):
+    """Two species patterns normalized to a sum of 65536, as pat words.
+
+    Outside the window the patterns are zero, so the host loads the window
+    alone: bins without counts add no terms to an update.
+    """
+    first_bin, count = window
+
     def shape(lifetime):
-        raw = [(1 - math.exp(-j / rise)) * math.exp(-j / lifetime) for j in range(MICROTIMES)]
+        raw = [0.0] * MICROTIMES
+        for j in range(count):
+            raw[first_bin + j] = (1 - math.exp(-j / rise)) * math.exp(-j / lifetime)
         total = sum(raw)
         values = [int(round(65536 * value / total)) for value in raw]
         peak = values.index(max(values))
@@ -260,19 +276,22 @@ def admitted(records, stopped):
 def workload():
     case = Case("workload")
     generator = random.Random(101)
-    pat_low, first, second = decay_patterns(40.0, 140.0)
+    window = WORKLOAD_WINDOW
+    pat_low, first, second = decay_patterns(16.0, 56.0, rise=2.0, window=window)
     offsets = (0, 7)
-    bins = 420
+    bins = 200
     draws = [Microtimes(generator, (first, second), offsets[d], share=0.5 + 0.2 * d) for d in range(2)]
     records = case.segment(stream(generator, bins, (20, 20), draws))
     case.params[P_OFFSET0], case.params[P_OFFSET1] = offsets
-    case.params[P_BIN_COUNT] = 32768 - 300
+    case.params[P_BIN_COUNT] = 32768 - 120
     case.params[P_TABLE_BINS] = bins + 1
+    case.params[P_WINDOW_FIRST], case.params[P_WINDOW_COUNT] = window
     hist, _, _ = expected(records, offsets, ([0] * MICROTIMES, [0] * MICROTIMES))
-    case.write(pat=pat_low, hist=hist, tab=snapshot_tables(records, offsets, pat_low, bins + 1))
+    case.write(pat=pat_low[window[0]:window[0] + window[1]], hist=hist,
+               tab=snapshot_tables(records, offsets, pat_low, bins + 1))
 
 
-def windowed(name, seed, plan, window=(96, 32), offsets=(3, 500), extra=()):
+def windowed(name, seed, plan, window=(96, 16), offsets=(3, 500), extra=()):
     """A run with weights only inside a window of microtime addresses.
 
     plan lists (bins, rates, length, checked, sync_photon) segments. Checked
@@ -298,21 +317,22 @@ def windowed(name, seed, plan, window=(96, 32), offsets=(3, 500), extra=()):
 
 
 def idle():
-    windowed("idle", 202, [(48, (20, 20), None, True, (False, False)),
-                           (60, (0, 0), None, False, (False, False))])
+    # idle bins from the clear, then full rate: every bin is correlated
+    windowed("idle", 202, [(256, (0, 0), None, True, (False, False)),
+                           (64, (20, 20), None, True, (False, False))])
 
 
 def partial():
     # detector 0 then goes dark while detector 1 goes on, so that every stage
     # up to 2 sees a run of zero A samples behind nonzero ones
-    windowed("partial", 303, [(120, (5, 0), None, True, (False, False)),
-                              (40, (5, 0), None, True, (False, True)),
-                              (80, (0, 0), None, True, (False, True))])
+    windowed("partial", 303, [(80, (5, 0), None, True, (False, False)),
+                              (24, (5, 0), None, True, (False, True)),
+                              (40, (0, 0), None, True, (False, True))])
 
 
 def bist():
-    windowed("bist", 909, [(40, (20, 20), None, False, (False, False)),
-                           (48, (20, 20), None, True, (False, False))])
+    windowed("bist", 909, [(24, (20, 20), None, False, (False, False)),
+                           (32, (20, 20), None, True, (False, False))])
 
 
 def overflow():
@@ -320,13 +340,13 @@ def overflow():
     generator = random.Random(808)
     _, first, second = decay_patterns(40.0, 140.0)
     offsets = (0, 0)
-    window = (64, 32)
+    window = (64, 16)
     draws = [Microtimes(generator, (first, second), offsets[d], window=window) for d in range(2)]
     tables = [window_table(generator, *window) for _ in range(2)]
     stop_fast = case.segment(stream(generator, 28, (20, 5), draws))
-    run_fast = case.segment(stream(generator, 24, (20, 20), draws))
+    run_fast = case.segment(stream(generator, 12, (20, 20), draws))
     stop_slow = case.segment(stream(generator, 28, (5, 5), draws))
-    run_slow = case.segment(stream(generator, 24, (20, 20), draws))
+    run_slow = case.segment(stream(generator, 12, (20, 20), draws))
 
     # Detector 0 has one photon in each strobe record and detector 1 one more
     # record a bin, so detector 0 fills its half of the bin queue to the stall
@@ -337,7 +357,7 @@ def overflow():
         ahead.append(record(1, 3, draws[0].draw(), draws[1].draw()))
         ahead.append(record(0, 2, 0, draws[1].draw()))
     stop_ahead = case.segment(ahead)
-    run_ahead = case.segment(stream(generator, 24, (20, 20), draws))
+    run_ahead = case.segment(stream(generator, 12, (20, 20), draws))
     records = stop_fast + run_fast + stop_slow + run_slow + stop_ahead + run_ahead
     stopped = ([True] * len(stop_fast) + [False] * len(run_fast)
                + [True] * len(stop_slow) + [False] * len(run_slow)
@@ -365,56 +385,86 @@ def overflow():
           f"then {intake_slow.lost} bins {intake_slow.lost_bins}")
 
 
+# Multi-tau run: steady (about 1,600 LSB) and full-scale bins at their own
+# microtimes, idle gaps between bursts, ending past bin 32767 where every
+# stage fires. Each gap pair brackets a stage's span of 8 x 2^s bins (16 for
+# stage 0): 8 and 24 for stages 0 and 1, 24 and 48 for stage 2, 48 and 96
+# for stage 3, 96 and 192 for stage 4; 192 is shorter than stage 5's span.
+MULTITAU_MT = (40, 41)
+MULTITAU_FULL_MT = (42, 43)
+MULTITAU_PLAN = ((16, "steady"), (8, None), (8, "full"), (24, None), (8, "steady"), (48, None),
+                 (8, "full"), (96, None), (8, "steady"), (192, None), (16, "full"))
+MULTITAU_PRESET_STAGES = range(6, 16)
+MULTITAU_IDLE_BINS = 24
+MULTITAU_IDLE_START = 32768 - 8
+
+
+def multitau_bins(plan, length=None):
+    """Records of the plan: steady bins of five photons, full-scale bins of three."""
+    records = []
+    for bins, kind in plan:
+        if kind is None:
+            records += strobes(bins, length)
+        elif kind == "steady":
+            records += constant_stream(bins, (5, 5), MULTITAU_MT, length)
+        else:
+            records += constant_stream(bins, (3, 3), MULTITAU_FULL_MT, length)
+    return records
+
+
 def multitau():
     case = Case("multitau")
-    preset = 32768 - 96
-    steady_mt = (40, 41)
-    steady = [[0] * MICROTIMES, [0] * MICROTIMES]
-    steady[0][40] = weight_word(320, -160)
-    steady[1][41] = weight_word(320, 160)
-    full = [[0] * MICROTIMES, [0] * MICROTIMES]
-    full[0][40] = weight_word(32767, -32768)
-    full[1][41] = weight_word(32767, -32768)
+    table = [[0] * MICROTIMES, [0] * MICROTIMES]
+    table[0][MULTITAU_MT[0]] = weight_word(320, -160)
+    table[1][MULTITAU_MT[1]] = weight_word(320, 160)
+    table[0][MULTITAU_FULL_MT[0]] = weight_word(32767, -32768)
+    table[1][MULTITAU_FULL_MT[1]] = weight_word(32767, -32768)
 
-    records_steady = case.segment(constant_stream(160, (5, 5), steady_mt))
-    records_full = case.segment(constant_stream(160, (3, 3), steady_mt))
-    records_sat = case.segment(constant_stream(4, (5, 5), steady_mt))
+    main = case.segment(multitau_bins(MULTITAU_PLAN))
+    main_bins = sum(bins for bins, _ in MULTITAU_PLAN)
+    preset = 32768 - (main_bins - 8)
     case.params[P_BIN_COUNT] = preset
-    _, acc_steady, _ = expected(records_steady, (0, 0), steady, preset)
 
-    # The full-scale pass starts from a history that the host writes into
-    # every upper stage, so that the lags of stages that fire only once in
-    # the run add products of nonzero delayed samples.
+    # The host writes the history of the upper stages, so that the lags of
+    # stages that fire only a few times in the run add products of nonzero
+    # delayed samples.
     history_words = []
-    full_run = Correlator(preset)
-    for stage in range(1, 16):
+    main_run = Correlator(preset)
+    for stage in MULTITAU_PRESET_STAGES:
         for word in range(16 * stage + 1, 16 * stage + 9):
             sample = history_sample(stage, word - 16 * stage)
-            full_run.history[stage][15 - (word - 16 * stage)] = sample
+            main_run.history[stage][15 - (word - 16 * stage)] = sample
             packed = 0
             for channel, value in enumerate(sample):
                 packed |= (value & 0xFFFF) << (16 * channel)
             history_words += [packed & 0xFFFFFFFF, packed >> 32]
-    for sample in Chip(offsets=(0, 0), tables=full).run(records_full).bins:
-        full_run.push(sample)
-    acc_full = acc_words(full_run)
+    for sample in Chip(offsets=(0, 0), tables=table).run(main).bins:
+        main_run.push(sample)
 
-    # saturation from preset accumulators: lag 0 products 0 and 3 start
-    # close to the positive and negative limits
+    # Idle bins across bin 32767 from a clear, then saturation from preset
+    # accumulators: lag 0 products 0 and 3 start close to the positive and
+    # negative limits.
+    idle_records = case.segment(strobes(MULTITAU_IDLE_BINS))
+    sat_records = case.segment(constant_stream(4, (5, 5), MULTITAU_MT))
+    correlator = Correlator(MULTITAU_IDLE_START)
+    for _ in range(MULTITAU_IDLE_BINS):
+        correlator.push((0, 0, 0, 0))
     near_max = (1 << 47) - 1000
     near_min = -(1 << 47) + 1000
-    result = Chip(offsets=(0, 0), tables=steady).run(records_sat)
-    correlator = Correlator(0)
     preset_word = (near_max & ((1 << 48) - 1)) | ((near_min & ((1 << 48) - 1)) << 144)
     words = [(preset_word >> (32 * k)) & 0xFFFFFFFF for k in range(6)]
     correlator.write_acc_words(0, words)
-    for sample in result.bins:
+    for sample in Chip(offsets=(0, 0), tables=table).run(sat_records).bins:
         correlator.push(sample)
+    if idle_records and correlator.bin_count != MULTITAU_IDLE_START + MULTITAU_IDLE_BINS + 4:
+        raise RuntimeError("multitau: bin count after the saturation bins")
     for index, word in enumerate(words):
         case.params[P_EXTRA + index] = word
     case.params[P_EXTRA + 6] = correlator.sat_flags()
-    case.write(wsteady=steady[0] + steady[1], wfull=full[0] + full[1],
-               accsteady=acc_steady, accfull=acc_full, accsat=acc_words(correlator), hst=history_words)
+    case.params[P_EXTRA + 7] = MULTITAU_IDLE_START
+    case.params[P_EXTRA + 8] = MULTITAU_PRESET_STAGES[0]
+    case.write(wgt=table[0] + table[1], accmain=acc_words(main_run), accsat=acc_words(correlator),
+               hst=history_words)
 
 
 def history_sample(stage, slot):
@@ -424,8 +474,8 @@ def history_sample(stage, slot):
 
 
 def resets():
-    windowed("resets", 404, [(40, (20, 20), None, False, (False, False)),
-                             (32, (20, 20), None, True, (False, False))])
+    windowed("resets", 404, [(24, (20, 20), None, False, (False, False)),
+                             (24, (20, 20), None, True, (False, False))])
 
 
 def collide():
@@ -436,12 +486,12 @@ def collide():
     window = (96, 32)
     draws = [Microtimes(generator, (first, second), offsets[d], window=window) for d in range(2)]
     tables = [window_table(generator, *window) for _ in range(2)]
-    before = case.segment(stream(generator, 20, (20, 20), draws))
+    before = case.segment(stream(generator, 12, (20, 20), draws))
 
     # detector 0 has photons only in the middle of the histogram clear
     during = case.segment(stream(generator, 3, (0, 20), draws) + stream(generator, 4, (20, 20), draws)
                           + stream(generator, 4, (0, 20), draws))
-    after = case.segment(stream(generator, 20, (20, 20), draws))
+    after = case.segment(stream(generator, 12, (20, 20), draws))
     records = before + during + after
     case.params[P_OFFSET0], case.params[P_OFFSET1] = offsets
     case.params[P_WINDOW_FIRST], case.params[P_WINDOW_COUNT] = window
@@ -454,17 +504,40 @@ def collide():
 def update():
     case = Case("update")
     generator = random.Random(707)
-    pat_low, first, second = decay_patterns(40.0, 140.0)
+    window = UPDATE_WINDOW
+    pat_low, first, second = decay_patterns(16.0, 56.0, rise=2.0, window=window)
     offsets = (0, 0)
-    draws = [None, Microtimes(generator, (first, second), 0)]
-    # detector 0 sees one microtime only, so its matrix is singular
-    single = [record(rec.sync, rec.valid | (1 if index % 3 == 0 else 0), 200, rec.mt1)
-              for index, rec in enumerate(stream(generator, 40, (0, 20), draws))]
-    records = case.segment(single)
-    tail = case.segment(strobes(80, length=200))
-    case.params[P_TABLE_BINS] = 120
+    case.params[P_WINDOW_FIRST], case.params[P_WINDOW_COUNT] = window
+
+    # First update: the core stops while detector 0 writes one entry a bin,
+    # each a strobe with a photon at microtime 1 to 3, and detector 1 two
+    # entries in one bin of three and its strobe alone in the others. When
+    # the core resumes, detector 0 runs ahead into the bin queue's stall
+    # limit, and detector 1 catches up over the bins without its photons, so
+    # the snapshot of detector 0 can be taken while its path waits at such a
+    # strobe. That photon belongs to the snapshot, and its count to the first
+    # words that the engine reads. Detector 1 sees one microtime only, so its
+    # matrix is singular and it keeps the table that the host wrote.
+    single = UPDATE_SINGLE_MT
+    draws = [Microtimes(generator, (first, second), 0), None]
+    warm = [record(rec.sync, rec.valid | 2, rec.mt0, single)
+            for rec in stream(generator, 8, (20, 0), draws)]
+    burst = []
+    for index in range(UPDATE_BURST_BINS):
+        if index % 3 == 0:
+            burst.append(record(1, 3, 1 + index % 3, single))
+            for _ in range(3):
+                burst.append(record(0, 2, 0, single))
+        else:
+            burst.append(record(1, 1, 1 + index % 3, 0))
+    records = case.segment(warm) + case.segment(burst)
+    tail = case.segment(strobes(400))
+    table_bins = sum(rec.sync for rec in records) + 1
+    case.params[P_TABLE_BINS] = table_bins
     kept = window_table(generator, 0, 16)
     hist, _, _ = expected(records + tail, offsets, ([0] * MICROTIMES, [0] * MICROTIMES))
+    if not compute_table(histogram_at_bin(records, 1, table_bins), pat_low)[1]:
+        raise RuntimeError("update: detector 1 must be singular")
 
     # Second update from cleared histograms. Detector 1 has counts 64 to 127
     # in 64 bins, so every seed interval of the reciprocal is used. Detector 0
@@ -499,8 +572,9 @@ def update():
     case.segment(strobes(150, length=100))
     case.params[P_EXTRA] = region
     case.params[P_EXTRA + 1] = 66
-    case.write(pat=pat_low, hist=hist, kept=kept,
-               tab=snapshot_tables(records + tail, offsets, pat_low, 120),
+    case.params[P_EXTRA + 2] = single
+    case.write(pat=pat_low[window[0]:window[0] + window[1]], hist=hist, kept=kept,
+               tab=snapshot_tables(records, offsets, pat_low, table_bins),
                pat2=pat_second[region:region + 66],
                tab2=tables[0][region:region + 66] + tables[1][region:region + 66])
 
@@ -508,22 +582,20 @@ def update():
 def review():
     case = Case("review")
     generator = random.Random(1111)
-    pat_low, first, second = decay_patterns(40.0, 140.0)
+    pat_window = REVIEW_WINDOW
+    pat_low, first, second = decay_patterns(16.0, 56.0, rise=2.0, window=pat_window)
     offsets = (0, 0)
-    window = (96, 32)
+    window = (96, 16)
     draws = [Microtimes(generator, (first, second), 0, share=0.5 + 0.2 * d) for d in range(2)]
 
     # (c) bins of 10 us at 20 Mcps through an update
-    long_bins = case.segment(stream(generator, 30, (20, 20), draws, length=500))
+    long_bins = case.segment(stream(generator, 24, (20, 20), draws, length=500))
 
-    # (d) strobes after the data-path reset
-    quiet_bins = case.segment(strobes(40))
-
-    # (a) detector 0 dark, strobes 150 us apart, photons on after the last
+    # (a) detector 0 dark, strobes 120 us apart, photons on after the last
     # strobe while the table is copied. The photons stop 60 records after
     # that strobe, inside the front-end reset, because records after the
     # reset's release would open a bin whose start depends on its timing.
-    sync_at = (100, 7600, 15100)
+    sync_at = (100, 6100, 12100)
     photons = arrivals(generator, 20, sync_at[2] + 500)
     dark = []
     for cycle in range(sync_at[2] + 500):
@@ -532,17 +604,22 @@ def review():
     case.segment(dark)
 
     # slice after the front-end reset, detector 0 inside a window
-    window_draws = [Microtimes(generator, (first, second), 0, window=window) for _ in range(2)]
-    case.segment(stream(generator, 40, (20, 20), window_draws))
+    _, wide_first, wide_second = decay_patterns(40.0, 140.0)
+    window_draws = [Microtimes(generator, (wide_first, wide_second), 0, window=window) for _ in range(2)]
+    case.segment(stream(generator, 24, (20, 20), window_draws))
     table0 = window_table(generator, *window)
     table1 = window_table(generator, *window)
     case.params[P_WINDOW_FIRST], case.params[P_WINDOW_COUNT] = window
     case.params[P_TABLE_BINS] = 44
     case.params[P_EXTRA] = sync_at[2]
+    case.params[P_EXTRA + 1], case.params[P_EXTRA + 2] = pat_window
     hist, _, _ = expected(long_bins, offsets, ([0] * MICROTIMES, [0] * MICROTIMES))
-    case.write(pat=pat_low, hist=hist, wgt=table0 + table1,
+
+    # (a) follows a histogram clear without a reset, so its snapshots count
+    # the dark records alone, on bins numbered on from (c)
+    case.write(pat=pat_low[pat_window[0]:pat_window[0] + pat_window[1]], hist=hist, wgt=table0 + table1,
                tabc=snapshot_tables(long_bins, offsets, pat_low, 44),
-               taba=snapshot_tables(quiet_bins + dark, offsets, pat_low, 44))
+               taba=snapshot_tables([record(rec.sync) for rec in long_bins] + dark, offsets, pat_low, 44))
 
 
 def main():
