@@ -26,6 +26,8 @@ the RTL of its day. The results are given in the following table.
    stronger checks, ``--seed 3``           19 of 30      16 of 20
    same bench, whole run W1 (87cc394)      24 of 30      18 of 20
    same bench, whole run W2 (8404e6a)      23 of 30      18 of 20
+   shorter runs, test-mode frame,          24 of 30      19 of 20
+   stalled snapshot (b5f8b72)
    ======================================  ============  =============
 
 The first run's survivors led to new checks in the update, resets, collide,
@@ -37,46 +39,98 @@ beside the bins that photons hit, every entry of a full half of the bin
 queue, one ``MEM_CYCLES`` step per host word, and upper-stage history words
 preset by the host.
 
+The last row's bench catches two survivors of W2. The spi run ends with a
+frame shifted in with ``test_mode`` high, which catches the inverted test
+input of the MOSI mux (section 3). The update run takes the snapshot of
+detector 0 while its photon path waits at a strobe for room in the bin
+queue, which catches ``holding`` stuck at 1 in ``held`` of photon path 0.
+
 2 Survivors of the default draw
 ===============================
 
 The prover could not try the survivors for equivalence, because it cannot
-model the SRAM cell. The seven that survive the stronger bench change no pin
-by the following reasoning, which no tool has confirmed.
+model the SRAM cell. The following table gives each survivor of the last run
+and why no check of the bench can see it. Only the stuck ``bist_fail`` bit is
+a fault that a test could show, and sign-off's bench cannot provide it.
 
 .. table:: Survivors
 
-   ==============================  ==========================================
-   Mutant                          Why no pin changes
-   ==============================  ==========================================
-   update ``settle_reg``           holds are at least 640 cycles apart, so a
-                                   stale ``held`` cannot be seen
-   wgt0 BIST switching             the BIST controller leaves idle cycles
-                                   around each enable change, and host
-                                   accesses are refused during BIST
-   ``bist_fail`` pin hold          needs a failing macro
-   ``clear_addr[4]`` inverted      the clear still writes all 512 addresses
-   MAC ``p2_valid`` without reset  its clock runs during every reset
-   loss counter sync, no reset     its clock runs during every reset
-   seed index bit 9                beyond the 9-bit index that the simulator
-                                   keeps
-   MOSI test mux, test input       the input is selected only with
-   inverted (W2)                   ``test_mode`` high, where the SPI
-                                   registers run on ``clk_core`` and only a
-                                   scan capture can show what they took; the
-                                   RTL testbench runs no scan
-   ==============================  ==========================================
+   ============================  ============  ================================
+   Mutant                        Verdict       Reason
+   ============================  ============  ================================
+   update ``settle_reg``,        equivalent    The counter then runs 0, 1, 2
+   ``hold_entry`` inverted       in function   over and over, so ``both_held``
+                                               is true in one cycle of three.
+                                               At a hold's entry neither path
+                                               shows ``held``, because
+                                               ``hold_bin`` lies beyond both
+                                               and ``hold_en`` falls between
+                                               holds. A snapshot read or table
+                                               copy starts at most two cycles
+                                               later, and the FIFOs take those
+                                               cycles within their margin.
+   wgt0 ``bist_switching``,      equivalent    It drops the quiet cycle in
+   first term stuck at 0                       which ``bist_en`` changes. The
+                                               functional enable is low then,
+                                               since BIST starts only with the
+                                               data path idle, host accesses
+                                               are refused during BIST and the
+                                               clear waits for its end.
+   ``bist_fail`` pin hold,       not reached   It shortens the hold of
+   ``hold_count[3]`` inverted                  ``status[2]``, which changes
+                                               only when a macro fails. The
+                                               bench cannot force a stuck bit,
+                                               because sign-off's design check
+                                               fails a bench that reaches
+                                               inside the design. The BIST
+                                               measurement on the netlist runs
+                                               with a stuck-bit macro model.
+   ``clear_addr[4]`` inverted    equivalent    The counter then visits the
+                                               odd addresses in order and the
+                                               even ones with bit 4 inverted,
+                                               all 512 in 512 cycles. Accesses
+                                               wait for the clear and a reset
+                                               restarts it.
+   MAC ``p2_valid`` without      equivalent    The correlator's clock gate is
+   reset                                       held open in reset, and the
+                                               first edge loads the reset
+                                               ``p1_valid``.
+   seed index bit 9 inverted     not reached   It moves the shift beyond the
+                                               512-bit seed table. The
+                                               simulator keeps the 9-bit
+                                               index, so its read is unchanged.
+   rounding ``in_valid_reg``     equivalent    It drops a product held in the
+   stuck at 0 in a stall         at one        rounding input during a stall.
+   (control)                     multiplier    With one lane a weight reaches
+                                               that input only in the cycles
+                                               at pc 1 and 2, a missing bin
+                                               stalls the lane only at pc 0,
+                                               and the write queue cannot fill,
+                                               since the host takes the
+                                               pattern port at most once in 32
+                                               SPI clocks.
+   ============================  ============  ================================
 
-Two control survivors (``held`` ignoring ``holding`` and the rounding unit's
-``in_valid`` during a lane stall) need a photon path stalled by the bin queue
-during a snapshot or a lane stall with a product in flight, which no defined
-stimulus at one multiplier was found to produce.
+3 Test-mode frame
+=================
 
-3 Open
+With ``test_mode`` high the SPI registers run on ``clk_core``, rst_n alone
+frames them, and their clock gates are held open, so the request register
+sends the bits shifted in so far to the core as an address in every cycle.
+The spi run releases rst_n in test mode and shifts the command 0x02 and the
+address 0x0006. In three consecutive cycles of the address phase the request
+then holds 0x1000, 0x2000 and 0x4000 (``hist0``, ``pat`` and ``hst``), which
+the core refuses during the clear that follows rst_n, so ``FLAGS.access_err``
+is set and is read back in functional mode. Inverted MOSI bits give only
+unmapped addresses. The core's assertions on request spacing hold in
+functional mode alone and are turned off while ``test_mode`` is high. A
+register write shifted in this way is taken or lost with the cycle parity of
+the request decoder, so no write is checked.
+
+4 Open
 ======
 
-The overall bar (26 of 30) is not met on the default draw, so the mutants
-check stays in the pending list with these figures. In W1 the six survivors
-were those of the table above but the loss counter, which sign-off proved
-equivalent, and the MOSI test mux, which did not exist yet. W2's draw met
-that mux, which the layout's capture-mode hold repair needed.
+The overall bar (26 of 30) is not met on the default draw, and the mutants
+check stays in the pending list. Four of the six overall survivors are
+equivalent by the reasoning above, which no tool has confirmed, one needs a
+failing macro and one lies beyond what the simulator represents.
