@@ -156,3 +156,19 @@ picture-final: $(FLOW_DIR)/7_final.odb
 congestion-map: $(FLOW_DIR)/4_cts.odb
 	python3 flow/congestion_map.py --report $(FLOW_DIR)/reports/congestion.rpt \
 	    --def $(FLOW_DIR)/4_cts.def --lef $(SRAM_LEFS) --output $(FLOW_DIR)/congestion.png
+
+# ---------------------------------------------------------------- kit deck
+# The kit's whole DRC deck with its extra rules, which sign-off leaves out.
+# It runs outside make signoff, once on a closed layout.
+DRC_EXTRA_DIR   = $(BUILD)/drc_extra
+DRC_PARTS      ?= 4
+
+.PHONY: drc-extra
+
+drc-extra: $(FLOW_DIR)/final.gds
+	rm -rf $(DRC_EXTRA_DIR) && mkdir -p $(DRC_EXTRA_DIR)
+	env KLAYOUT_PATH=$(KLAYOUT_PATH) PDK=ihp-sg13g2 $(PYTHON_EXE) \
+	    $(KLAYOUT_PATH)/tech/drc/run_drc.py --path=$(abspath $<) --topcell=$(TOP) \
+	    --mp=$(DRC_PARTS) --no_density --run_dir=$(abspath $(DRC_EXTRA_DIR)) \
+	    > $(DRC_EXTRA_DIR)/drc.log 2>&1 || (tail -5 $(DRC_EXTRA_DIR)/drc.log; exit 1)
+	tail -5 $(DRC_EXTRA_DIR)/drc.log
