@@ -130,17 +130,17 @@ covers it. Testbench runs are named by their ``+test`` argument.
      - After rst_n every registered unit enable was 0, so the clear's writes, a host read of a stopped correlator and BIST registers below a unit gate got no clock edge.
      - high
      - No macro input, read-data or BIST register sits below a unit gate. Each SRAM wrapper gates its macro, read data and BIST registers from the root with their own enables, and every host-visible register group has a gate opened by the synchronized host request, the clear or the BIST result.
-     - review (read-back of every table after the clear), gate simulation from all ones and random starts, BIST on the final netlist
+     - bist (zero read-back of every table, sampled, after the clears that follow rst_n and BIST; reads of every macro with the data path stopped), gate simulation from all ones and random starts, BIST on the final netlist
    * - RV-2
      - The front-end input registers and the gate-enable registers were not on the ungated list, so the write-side gate would never reopen after idle.
      - medium
      - The front-end input registers and every gate-enable register are on ungated branches (the ungated table of the plan's clock section).
-     - idle (several hundred idle bins, then photons at full rate with every record counted), in RTL and gate simulation
+     - idle (256 idle bins with no macro enabled, then 64 bins at full rate with every record counted and correlated), in RTL and gate simulation
    * - RV-3
      - A skipped zero sample left stale history, and a written zero sample accessed hst in idle.
      - medium
      - The zero state of each history word is kept in flops; a zero over a zero word is skipped, a zero over a non-zero word is written.
-     - multitau (idle gaps shorter and longer than stage spans against the model), idle (no macro enabled)
+     - multitau (idle gaps of 8 to 192 bins around the spans of stages 0 to 4 against the model; stages 5 to 15 by host presets that a zero sample must overwrite), idle (no macro enabled)
    * - RV-4
      - A 10 ns output delay in capture at 8.333 ns left -9.5 ns for a one-cycle check, and a multicycle count without fixed pulse positions could be optimistic.
      - medium
