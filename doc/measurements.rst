@@ -11,7 +11,7 @@ Baudette-FLCS measurements
 ==============
 
 Sign-off judges timing, layout, equivalence and the testbench, but not every
-target of the specification. Five measurements of the project cover the rest.
+target of the specification. Six measurements of the project cover the rest.
 Each runs from one make target in ``tools/measure.mk``, prints one line that
 starts with ``MEASURE name PASS`` or ``MEASURE name FAIL`` together with its
 figure, and exits non-zero on a failure. A measurement that cannot run (a
@@ -22,17 +22,16 @@ The measurements are listed in the following table.
 
 .. table:: Measurements
 
-   ==============  ==================  ======================================  ==================
-   Measurement     Target              Netlist                                 Limit
-   ==============  ==================  ======================================  ==================
-   gated flops     ``measure-gating``  synthesized and final                   at least 90 %
-   four states     ``measure-xcheck``  synthesized and final                   no unknown output
-   memory BIST     ``measure-bist``    synthesized and final                   9 macros pass
-   scan shift      ``measure-scan``    final                                   4 chains, exact
-                                                                               latency
-   cell power      ``measure-power``   final, with its database                idle 15 %, partial
-                                                                               50 % of full load
-   ==============  ==================  ======================================  ==================
+   ============  ===================  ========================  ====================================
+   Measurement   Target               Netlist                   Limit
+   ============  ===================  ========================  ====================================
+   gated flops   ``measure-gating``   synthesized and final     at least 90 %
+   four states   ``measure-xcheck``   synthesized and final     no unknown output
+   memory BIST   ``measure-bist``     synthesized and final     9 macros pass
+   scan shift    ``measure-scan``     final                     4 chains, exact latency
+   scan capture  ``measure-capture``  final, with its delays    outputs settled at the strobe
+   cell power    ``measure-power``    final, with its database  idle 15 %, partial 50 % of full load
+   ============  ===================  ========================  ====================================
 
 The final netlist is written from a copy of the last layout database that the
 flow has saved (``6_final``, ``5_route``, ``4_cts`` or ``3_place``, in that
@@ -40,7 +39,7 @@ order of preference, or the stage given as ``FINAL_STAGE``), taken together
 with its SPEF and the scan chain record. The netlist, the database that power
 reads and the chain record then always agree, even while the flow rewrites
 its own files. The stage is named in every result line. ``make measure`` runs
-all five.
+all six.
 
 Every figure that misses its limit stands in the sign-off pending list under a
 key of its own, without a colon (``gated_flops``, ``xcheck``, ``bist_netlist``,
@@ -182,3 +181,21 @@ port through pads and buffers, and traces a scan chain from ``scan_out[k]``
 back to ``scan_in[k]`` through the scan inputs, lockup latches and the
 test-mode output gate. ``gating_high.v`` is also run, and must pass, to show
 that the trace passes buffers, inverters and muxes.
+
+8 Scan capture and clock tree power
+===================================
+
+``scripts/measure/capture_tb.sv`` follows the capture procedure on the final
+netlist with the delays of its database at the slow and fast corners: it
+loads random patterns into the four chains, forces the inputs, launches at
+the start of a 40 ns tester cycle and captures 8.333 ns later, strobes the
+outputs at 30 ns and unloads the chains. It fails when an output is unknown
+at the strobe or changes after it, or when an unloaded bit is unknown, and
+it must fail on a strobe placed between launch and capture
+(``tests/cases/measure/capture_early_strobe.f``). This simulation is the
+proof that the three-cycle output paths of the capture constraints need.
+
+``measure-power`` also sums the power of every clock tree cell in the idle
+and full-load windows by the clock gate above it
+(``scripts/measure/power_trees.py``), which shows which tree the idle power
+comes from.

@@ -54,10 +54,66 @@ photon paths, registers and correlator) and the clock pins of the macros.
 The ungated ``fe_clk`` tree clocks the 525 clock gates of the FIFO words and
 82 flops at 50 MHz, whether or not a record arrives.
 
-3 Open
+3 Gated clock structure
+=======================
+
+The RTL changes listed in the plan's section RTL freeze put the macro clocks,
+their read-data and BIST registers, the control registers of every unit and
+the ``fe_clk`` write side behind gates, which left 330 of 14,151 flops on
+ungated branches (97.7% gated). Layout B7 was measured twice with ``make
+measure``. M4 read B7's database before the ECO pass of the new capture
+constraints and M5 the final one. M4 used the bench of commit 3b2f748, whose idle window follows a
+stop of the correlator and whose full-load window spreads the photons over
+all 512 microtimes. M5 used the bench of commit fff249c, whose idle window
+keeps the correlator running on zero samples for 256 bins and whose
+full-load window uses 64 microtimes. The groups are given in the following
+table, in mW of standard cells at the typical corner.
+
+.. table:: Power before and after the gated clock structure
+
+   ===============  ======  ======  ======  =====  ======  =======
+   Window           B6 M3   B7 M4   B7 M5   Unit   Limit   Result
+   ===============  ======  ======  ======  =====  ======  =======
+   full             25.98   20.81   18.25   mW     --      --
+   idle             7.58    2.71    3.02    mW     --      --
+   partial          8.93    3.80    3.81    mW     --      --
+   idle share       29.2%   13.0%   16.5%   --     15%     M5 miss
+   partial share    34.4%   18.3%   20.9%   --     50%     pass
+   ===============  ======  ======  ======  =====  ======  =======
+
+No macro was enabled in any idle cycle of either run. The idle power of the
+clock tree cells of M4 and M5, summed by the gate above each cell
+(``scripts/measure/power_trees.py``), is given in the following table with
+the B6 figures of section 2.
+
+.. table:: Idle clock tree power by tree (mW)
+
+   ===============================================  =====  =====  =====
+   Tree                                             B6     B7 M4  B7 M5
+   ===============================================  =====  =====  =====
+   ``clk_core`` from the pad, ungated               2.38   1.35   1.35
+   ``fe_clk`` after the test mux, ungated           1.25   0.17   0.17
+   ``fe_clk`` write-side root gate                  --     0.11   0.11
+   correlator unit gate                             0.21   0.11   0.23
+   photon path unit gates, both                     0.12   0.07   0.08
+   all tree cells                                   4.3    1.85   1.99
+   ===============================================  =====  =====  =====
+
+The ``fe_clk`` tree fell by 1.0 mW and the ungated ``clk_core`` tree by
+1.0 mW. The denominator fell too, because the full-load clock power fell
+with the gated macro clocks and control registers. M5's idle window runs
+the correlator's schedule on a zero sample in every bin, which doubles its
+gate's tree power, and its workload's 64 microtimes toggle fewer histogram
+and weight addresses, which lowers full load by 12%.
+
+4 Open
 ======
 
-Meeting 15% needs those flops behind their units' gates and a gate at the
-root of the ``fe_clk`` write side, opened by the registered front-end valid
-bits. Both are RTL changes after freeze and have not been made. The item
-stands in the pending list as ``idle_power``.
+The target holds on M4 and misses on M5, the bench that now stands, so the
+item stays in the pending list as ``idle_power``. What is left is the free
+``clk_core`` trunk, 1.35 mW. It reaches the 53 gates at the root and 189
+ungated flops (synchronizers, status hold counters, reset logic and the
+gate-enable registers beside each macro), which lie all over the die, so the
+free trunk spans the whole core. Gathering the free sinks near the root, or
+giving the gate-enable registers their own gate from the root, is the next
+step. Neither was tried.

@@ -56,6 +56,19 @@ utilization counts cells and macros over the core, the keep-out included.
    B6    signoff_runs.rst       GDS         +0.553  0.000    +0.097  2,887     0    1,529,806   54.02
    W3    signoff_runs.rst       sign-off    --      --       --      --        0    --          --
    W4    signoff_runs.rst       sign-off    --      --       --      --        0    --          --
+   C0    route_corridor.rst     global rt.  +0.466  --       --      2,468     --   --          --
+   C1    route_corridor.rst     global rt.  +0.466  --       --      2,037     --   --          --
+   C2    route_corridor.rst     global rt.  +0.454  --       --      1,241     --   --          --
+   C3    route_corridor.rst     global rt.  +0.443  --       --      3,231     --   --          --
+   C4    route_corridor.rst     global rt.  +0.438  --       --      564       --   --          --
+   C5    route_corridor.rst     global rt.  +0.509  --       --      1,854     --   --          --
+   C6    route_corridor.rst     global rt.  +0.453  --       --      3         --   --          --
+   C7    route_corridor.rst     global rt.  +0.450  --       --      7         --   --          --
+   C8    route_corridor.rst     global rt.  +0.360  --       --      9         --   --          --
+   C9    route_corridor.rst     global rt.  --      --       --      1,041     --   --          --
+   B7    signoff_runs.rst       GDS         +0.643  0.000    +0.115  4         0    1,503,775   52.67
+   W5    signoff_runs.rst       sign-off    --      --       --      --        --   --          --
+   W6    signoff_runs.rst       sign-off    --      --       --      --        0    --          --
    ====  =====================  ==========  ======  =======  ======  ========  ===  ==========  =====
 
 DRC is the router's count after the ECO for B1 to B5 and the kit's deck on
@@ -73,6 +86,13 @@ is shown in ``flcs_place.png``.
 B4 was the first layout taken to a merged GDS, and W1 the first whole
 sign-off run on it. B5 added the test-mode ECO and the SPI input mux, and W2
 found every check passed but the capture output budget and the mutant
-count. The layout of B5 is shown in ``flcs_final.png``. B6, W3 and W4
+count. B6, W3 and W4
 repeated them from a clean clone at the frozen RTL, with the same layout
 figures.
+
+C0 to C9 are global routes on the 53% outline, judged for overflow at the
+correlator rows, and C10 of that record is B7's own global route. B7 is the
+RTL with the idle clock structure, the correlator rows south of the
+keep-out and the capture constraints of the strobe, timed by W6 and shown
+in ``flcs_final.png``. For C0 to C8 WNS is the routing stage's own figure at
+global route, and for B7 the sign-off figure.

@@ -25,6 +25,8 @@ GDS. The runs are listed in the following table.
    W2    B5      8404e6a   SIGNOFF OPEN           slack (capture outputs), mutants
    W3    B6      c2eb8dd   SIGNOFF OPEN           slack (capture outputs), mutants
    W4    B6      41a6ff5   SIGNOFF OPEN           slack (capture outputs), mutants
+   W5    B7      58d3e56   stopped                mixed bench, see section 6
+   W6    B7      fff249c   SIGNOFF OPEN           mutants (``tool:`` row)
    ====  ======  ========  =====================  ==================================
 
 B4 and B5 differ in the SPI input mux of the RTL and in the ECO stages, as
@@ -163,13 +165,85 @@ scan modes, measured from the clock pin. In ``capture`` that is 2.08 ns of
 the registers 2.5 to 2.9 ns after its pin, so no register of the core can
 drive an output in time, whatever the wire. The nine outputs miss by 2.3 to
 3.1 ns in B5. The requirements give the capture mode no port budget, and the
-scan outputs are strobed in ``shift`` at 25 MHz, where they pass. The item
-stands in the pending list with these figures.
+scan outputs are strobed in ``shift`` at 25 MHz, where they pass. The
+limits were then corrected to a 10 ns output budget against the strobe of
+the capture procedure, timed as three-cycle paths, which W6 passes (section
+6).
 
-6 Not checked
+6 Gated RTL on the 53% outline (W5, W6)
+=======================================
+
+Layout B7 is the RTL with the idle clock structure on the outline of the
+53% rule, with the correlator rows south of the keep-out (run record of the
+correlator corridor). W5 was started at 58d3e56 and the testbench was
+replaced in the working copy while it ran, so its gate simulation read new
+case files with the old bench and failed, and its mutant runs failed on
+every mutant. It was stopped. Its layout checks matched W6.
+
+W6 ran from ``make signoff`` at fff249c and ended SIGNOFF OPEN with 28 checks
+passed. The capture outputs now pass on the strobe of the capture procedure,
+and the only open item is the mutant bar, whose pending row starts with
+``tool:``. The figures are given in the following table.
+
+.. table:: W6 figures
+
+   ==================================  ================  =============
+   Figure                              W6                Limit
+   ==================================  ================  =============
+   setup, func slow                    +0.643 ns         0
+   setup, shift and capture slow       +0.051 ns         0
+   hold, fast                          +0.115 ns         0
+   die area                            8,759,131 um2     8,788,300 um2
+   utilization                         52.67%            53.0 +- 0.5%
+   synthesized cells                   59,842            64,000
+   placed cells                        77,782            --
+   routed wire                         6.27 m            --
+   IR drop, full load                  0.46%             1.6%
+   power, whole chip, workload         25.31 mW          --
+   bench run time                      43 s              40 s
+   mutants, all and control            24/30, 19/20      26/30, 14/20
+   ==================================  ================  =============
+
+The bench took 43 s in W6 while two other runs loaded the machine, and 34
+to 40 s alone.
+
+7 Flow timing against sign-off
+==============================
+
+The flow now times the final database on parasitics extracted from its DEF,
+one session per mode and corner (``make timing-final``). Its worst slacks on
+B7 are compared with W6's in the following table, in ns.
+
+.. table:: Flow and sign-off slack on B7
+
+   ========  ======  ==========  ==========  =========  =========
+   Mode      Corner  Setup flow  Setup W6    Hold flow  Hold W6
+   ========  ======  ==========  ==========  =========  =========
+   func      slow    +0.586      +0.643      +0.304     +0.316
+   func      fast    +2.707      +2.710      +0.099     +0.115
+   shift     slow    +0.255      +0.051      +0.305     +0.316
+   shift     fast    +4.748      +4.866      +0.099     +0.115
+   capture   slow    +0.255      +0.051      +0.305     +0.316
+   capture   fast    +2.567      +2.660      +0.099     +0.115
+   mbist     slow    +0.586      +0.643      +0.304     +0.316
+   mbist     fast    +2.707      +2.710      +0.099     +0.115
+   ========  ======  ==========  ==========  =========  =========
+
+Hold agrees within 16 ps and functional setup within 57 ps, on the safe
+side. The worst path of the scan modes, the reach of ``rst_n`` to the
+``acc0`` read-data resets through about 35 buffers, reads 0.20 ns longer in
+sign-off, because its parasitics give the long reset net more capacitance
+than the flow's extraction. The ECO of the scan modes keeps 0.25 ns of setup
+margin for that reason, and a flow figure of the scan modes is trusted only
+with that margin.
+
+8 Not checked
 =============
 
-The kit's extra DRC rules were left out (``[decks] extra_rules = false``),
-and the kit's stricter antenna deck, which sees the pads' inputs, was not run.
+Sign-off leaves the kit's extra DRC rules out (``[decks] extra_rules =
+false``). ``make drc-extra`` runs the kit's whole deck with them on B7's GDS;
+it was started during W6 and had not finished when this record was written,
+so its result is not known. The kit's stricter antenna deck, which sees the
+pads' inputs, was not run.
 Power in W1 and W2 is the sign-off figure for a workload window that still
 ran on past the last photon record, which the bench corrected before W3.
