@@ -41,7 +41,7 @@ include tools/tools.mk
 export FLOW_DIR SYNTH_DIR SDC_FUNC TOP SEED PDK_ROOT FLOW_HOME
 
 .PHONY: all synth equiv equiv-place floorplan place timing picture \
-        check-floorplan check-outline test-floorplan pinout test-pinout early ci-flow clean-flow
+        check-floorplan check-outline test-floorplan pinout test-pinout test-fill early ci-flow clean-flow
 
 # A stage that fails leaves no output behind that a later make could take
 # for a finished one.
@@ -182,10 +182,15 @@ pinout: $(FLOW_DIR)/final.odb
 test-pinout:
 	python3 scripts/test_pinout.py
 
+# The GDS step's fill space repair, on fill that breaks the rule in every
+# way the merge can give.
+test-fill:
+	python3 scripts/test_fill_space.py
+
 early: $(FLOW_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def
 
-ci-flow: place check-floorplan test-floorplan test-pinout early equiv-place
+ci-flow: place check-floorplan test-floorplan test-pinout test-fill early equiv-place
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -138,7 +138,7 @@ gds: $(FLOW_DIR)/final.gds $(FLOW_DIR)/reports/7_final_timing.rpt
 
 GDS_VALUES      = $(GDS_LEFS) $(GDS_CELLS) $(PLATFORM_DIR) $(KLAYOUT_PATH) $(GDS_VERSION)
 
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(call stamp,gds,flow/gds.py,$(GDS_VALUES))
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(call stamp,gds,flow/gds.py flow/fill_space.py,$(GDS_VALUES))
 	$(KLAYOUT_RUN) -r flow/gds.py \
 	    -rd def_file=$(FLOW_DIR)/final.def \
 	    -rd out_file=$@ \

@@ -7,7 +7,12 @@ import re
 import subprocess
 import tempfile
 
+import sys
+
 import klayout.db as db
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from fill_space import close_fill, remove_close_fill  # noqa: E402
 
 # ---------------------------------------------------------------- inputs
 # Given by -rd on KLayout's command line. The seal ring needs the kit's
@@ -39,6 +44,9 @@ METAL_FILL = {
     "TopMetal1": (126, "y", [(7.0, 7.0, 3.0)]),
     "TopMetal2": (134, "x", [(7.0, 7.0, 3.0)]),
 }
+# Least space between two fill shapes of a layer (MFil.b, TM1Fil.b, TM2Fil.b).
+FILL_SPACE = {"Metal1": 0.42, "Metal2": 0.42, "Metal3": 0.42, "Metal4": 0.42, "Metal5": 0.42,
+              "TopMetal1": 3.0, "TopMetal2": 3.0}
 METAL_TARGET = 0.45
 PAD_EXIT = 10.0
 NOFILL_DATATYPE = 23
@@ -204,6 +212,7 @@ pad_exit = db.Region(ring_box) - db.Region(ring_box.enlarged(-int(round(PAD_EXIT
 for name, (number, direction, passes) in METAL_FILL.items():
     blocked = pad_cells + pad_exit + drawn(number, (NOFILL_DATATYPE,)) + drawn(NO_METAL_FILL[0], (NO_METAL_FILL[1],))
     routed = drawn(number, (0, 2))
+    cells = []
     for fill_width, fill_length, space in passes:
         metal = routed + drawn(number, (FILL_DATATYPE,))
         metal.merge()
@@ -218,8 +227,20 @@ for name, (number, direction, passes) in METAL_FILL.items():
         size_x, size_y = (fill_length, fill_width) if direction == "x" else (fill_width, fill_length)
         cell = fill_cell(f"flcs_fill_{name}_{size_x:g}x{size_y:g}", [(number, um_box(0.0, 0.0, size_x, size_y))])
         fill(area, cell, size_x + space, size_y + space)
+        cells.append(cell)
         print(f"GDS fill {name} {size_x:g} x {size_y:g} um: {area.area() * dbu * dbu / 1e6:.3f} mm2 open, "
               f"{100 * density:.1f}% before")
+    # Neighbouring pieces of the open area can meet at a corner or lie
+    # closer than the fill space, and each is filled from its own origin,
+    # so fill of two pieces can come closer than the rule. Those shapes
+    # are taken out.
+    fill_index = layout.layer(number, FILL_DATATYPE)
+    space = int(round(FILL_SPACE[name] / dbu))
+    removed = remove_close_fill(top, fill_index, cells, space)
+    left = close_fill(top, fill_index, space).count()
+    print(f"GDS fill {name}: {removed} shapes closer than {FILL_SPACE[name]:g} um to other fill removed, {left} left")
+    if left:
+        raise RuntimeError(f"{left} {name} fill shapes closer than {FILL_SPACE[name]:g} um to other fill")
     metal = routed + drawn(number, (FILL_DATATYPE,))
     print(f"GDS density {name}: {100 * metal.merged().area() * dbu * dbu / die_area:.1f}%")
 
