@@ -115,13 +115,13 @@ module scan_tb;
 
     failed = "";
     for (int k = 0; k < CHAINS; k++) begin
-      $display("chain %0d: %0d flops expected, pattern out after %0d shifts, %0d mismatches of %0d", k,
+      $display("chain %0d: pattern out expected after %0d shifts, seen after %0d, %0d mismatches of %0d", k,
                expected_length[k], first_one[k], mismatches[k], steps);
       if (mismatches[k] != 0 || first_one[k] != expected_length[k])
         failed = {failed, $sformatf(" chain %0d", k)};
     end
     if (failed == "")
-      $display("MEASURE scan PASS: %0d chains shift %0d bits each with the expected latency (%0d to %0d flops)",
+      $display("MEASURE scan PASS: %0d chains shift %0d bits each with the expected latency (%0d to %0d shift cycles)",
                CHAINS, steps, expected_length.min()[0], longest);
     else
       $display("MEASURE scan FAIL: wrong pattern or latency on%s", failed);
