@@ -48,9 +48,12 @@ queue, which catches ``holding`` stuck at 1 in ``held`` of photon path 0.
 2 Survivors of the default draw
 ===============================
 
-The prover could not try the survivors for equivalence, because it cannot
-model the SRAM cell. The following table gives each survivor of the last run
-and why no check of the bench can see it. Only the stuck ``bist_fail`` bit is
+The prover did not decide the survivors. It works on a model of the whole
+chip of about 100,000 cells with the SRAMs cut out. It stops each
+equivalence proof at 20 s of CPU, and at 25 s each analysis that would set
+a mutant aside as one seen only at a RAM's pins; the proof logs of the
+survivors are empty. The following table gives each survivor of the last
+run and why no check of the bench can see it. Only the stuck ``bist_fail`` bit is
 a fault that a test could show, and sign-off's bench cannot provide it.
 
 .. table:: Survivors
@@ -138,3 +141,10 @@ failing macro and one lies beyond what the simulator represents. Sign-off
 the sampled loss synchronizers in the RTL. It drew the same 30 mutants and
 left the same six survivors, so the row stays. The release run W8 on layout
 B9 (commit 0eaf5bd) drew them again with the same result.
+
+The check was run once more after the release, with ``patience`` raised from
+3 to 10 in a scratch copy of the configuration, since the patience
+multiplies the tools' time-outs. The prover's commands kept their limits of
+20 s and 25 s of CPU, the same five survivors stayed undecided and the count
+stayed at 24 of 30 and 19 of 20 (335 s for the check). The patience of the
+configuration stays at 3, and the pending row names the fixed limits.
