@@ -218,5 +218,27 @@ both edges, so two trials tested them and the router's effort after B9:
   at ``acc2``'s edge.
 
 Neither was kept. The capacity follows the macro's edge, not the straps, so
-what is left for a next layout is the position of the macro edges on the
-gcell grid and the demand at the corners of ``acc2`` and ``pat``.
+the next trials put the macro edges on the gcell grid. The router's
+``-grid_origin`` option was tried first on B9's tree database, with the
+origin 2.64 um east: it printed the new origin, but the gcells, the
+resources (5,481,946) and the overflow came out identical to the default,
+so the router does not apply it. The macros were then moved instead, each
+by whole sites to the west until the edge that faces the corridor lies less
+than one site into its gcell, and the layout was placed and routed again
+from the floorplan:
+
+* C27, the whole correlator block (all four macros) 2.40 um west and ``pat``
+  2.88 um west: ``acc2``'s east edge at 1663.36 um, 0.16 um into its gcell,
+  whose vertical capacity beside the corner rose from 13 to 20 tracks; but
+  ``hst``'s west edge moved to 5.28 um into its gcell, and global route left
+  8 tracks on 13 edges, one track each, along the corridor's west side south
+  of ``acc2`` and at ``pat``'s north-east corner;
+* C28, only ``acc0`` and ``acc2`` 2.40 um west (the corridor 2.40 um wider)
+  and ``pat`` as in C27: 8 tracks on 6 edges, of which 2 at ``acc2``'s
+  south-east corner (capacity 20, usage 22) and 2 at ``acc1``'s south-west
+  corner.
+
+Neither was kept. With the edges on the grid the corner gcells gain tracks,
+but the routes that turn round the corners of ``acc2``, ``acc1`` and
+``pat`` take them and overflow the next gcell by one or two tracks, so the
+overflow of these corners is a matter of demand, not of the grid.

@@ -88,6 +88,8 @@ utilization counts cells and macros over the core, the keep-out included.
    C26   route_corridor.rst     global rt.  --      --       --      10        --   --          --
    B9    release_1_0.rst        GDS         +0.710  0.000    +0.113  3         0    1,533,698   53.29
    W8    signoff_runs.rst       sign-off    --      --       --      --        0    --          --
+   C27   route_corridor.rst     global rt.  --      --       --      8         --   --          --
+   C28   route_corridor.rst     global rt.  --      --       --      8         --   --          --
    ====  =====================  ==========  ======  =======  ======  ========  ===  ==========  =====
 
 DRC is the detailed router's count, after the ECO for the B runs, and that
@@ -129,5 +131,6 @@ violations. B9 is B8 with C22's cuts, built and timed by the release run of
 ``make signoff`` (W8, with the measurement run M8) on a clean clone at the
 release commit 0eaf5bd, and it is shown in ``flcs_final.png`` and, without
 its wires, in ``flcs_overview.png``. C25 and C26 are global routes of B9
-with more router iterations and with the strap grid shifted, and neither was
-kept.
+with more router iterations and with the strap grid shifted, and C27 and
+C28 global routes after the release with the correlator's and ``pat``'s
+edges moved onto the router's gcell grid; none was kept.
