@@ -1,22 +1,22 @@
 name,figure,value
 flcs,bench_bin_cycles,63.98
-flcs,bench_idle_end_ns,208680
-flcs,bench_idle_start_ns,72131
-flcs,bench_partial_end_ns,111560
-flcs,bench_partial_start_ns,68871
-flcs,bench_workload_end_ns,231183
-flcs,bench_workload_start_ns,135853
-flcs,cell_area_um2,1.5329e+06
+flcs,bench_idle_end_ns,207420
+flcs,bench_idle_start_ns,70871
+flcs,bench_partial_end_ns,110300
+flcs,bench_partial_start_ns,67611
+flcs,bench_workload_end_ns,229925
+flcs,bench_workload_start_ns,134594
+flcs,cell_area_um2,1.5337e+06
 flcs,core_area_um2,4.72375e+06
 flcs,die_area_um2,8.75913e+06
 flcs,excepted_endpoints,17362
 flcs,exceptions,41
-flcs,hold_slack_ns,0.111719
+flcs,hold_slack_ns,0.113174
 flcs,max_delays_ns,8
 flcs,multicycles,8
 flcs,period_ns,8.333
-flcs,power_mw,24.9874
-flcs,setup_slack_ns,0.133783
+flcs,power_mw,24.988
+flcs,setup_slack_ns,0.08029
 flcs,synth_cells,60097
 flcs,timed_endpoints,137329
-flcs,wire_length_um,6.79845e+06
+flcs,wire_length_um,6.78275e+06
