@@ -175,10 +175,11 @@ routing, are estimates and are marked so in the result line and in
 ``scripts/measure/power_table.py`` writes the groups of every window at both
 corners into ``doc/power_table.inc``, and the clock tree report of section 8
 follows, both before the verdict, so that a failing run still leaves its
-figures. Run M8 read layout B9 (its ``7_final`` database) inside the
-release run of ``make signoff`` at commit 0eaf5bd, and the table below was
-written again from the same database and activity with the run named
-(``MEASURE_RUN``).
+figures. Run M10 read layout B9 (its ``7_final`` database) inside the
+release run of ``make signoff`` for release 1.1 at commit eb56d67, and the
+table below is that run's output, with the run's name set into its header
+as ``MEASURE_RUN`` would set it. M10 ran the faster testbench of release
+1.1, and its figures lie within 0.004 mW of M8's on release 1.0.
 
 .. include:: power_table.inc
 
@@ -337,9 +338,11 @@ made at the slow corner.
 10 Results on the release layout
 ================================
 
-Run M8 is the ``measure`` step of the release run of ``make signoff`` on a
-clean clone at commit 0eaf5bd (``runs/release_1_0.rst``), on the final
-routed netlist of layout B9. Its result lines are the following.
+Run M10 is the ``measure`` step of the release run of ``make signoff`` on
+a clean clone at commit eb56d67 (``runs/release_1_1.rst``), on the final
+routed netlist of layout B9. Its result lines are the following. M8, the
+release 1.0 run on the same layout, gave the same lines but for the scan
+line's wording and the partial-load cells at 3.259 mW.
 
 .. code-block:: text
 
@@ -350,15 +353,16 @@ routed netlist of layout B9. Its result lines are the following.
    MEASURE bist PASS: 9 macros pass in 35993 cycles, BIST_RESULT 0x00010000, status 011 [synth]
    MEASURE bist PASS: 9 macros pass in 35993 cycles, BIST_RESULT 0x00010000, status 011 [7_final]
    MEASURE bist_fault PASS: hist1 A_DOUT[5] stuck at 0, BIST names hist1 alone in 35993 cycles, BIST_RESULT 0x00010002, status 111 [7_final]
-   MEASURE scan PASS: 4 chains shift 7334 bits each with the expected latency (3537 to 3539 flops) [7_final]
+   MEASURE scan PASS: 4 chains shift 7334 bits each with the expected latency (3537 to 3539 shift cycles) [7_final]
    MEASURE capture PASS: 4 patterns, 9 outputs known and settled at the 30.000 ns strobe (latest 16.315 ns), no timing-check violation in capture cycles, every unloaded bit known [7_final slow, propagated clock]
    MEASURE capture PASS: 4 patterns, 9 outputs known and settled at the 30.000 ns strobe (latest 11.599 ns), no timing-check violation in capture cycles, every unloaded bit known [7_final fast, propagated clock]
-   MEASURE power PASS: idle 13.8 %, partial 18.0 % of full load (cells 18.088 / 2.490 / 3.259 mW full / idle / partial, idle macro cycles 0)
+   MEASURE power PASS: idle 13.8 %, partial 18.0 % of full load (cells 18.088 / 2.490 / 3.263 mW full / idle / partial, idle macro cycles 0)
 
 The figure in brackets of the scan line is the shift latency of each chain
-in cycles, which the line calls flops: the chains hold 3,538 to 3,539 flops,
+in cycles (M8's line called it flops): the chains hold 3,538 to 3,539 flops,
 and chain 3 shifts in one cycle fewer than its flop count because of its
 falling-edge flop (integration notes, section 6). The power
-table of section 6 and the IR tables of section 9 are those of M8, written
-again with the run named after the release run, from the same database and
-activity. ``make ir-maps`` ran after the release run on its build.
+table of section 6 is M10's, and the IR tables of section 9 are those of
+M8, written again with the run named after the release 1.0 run, from the
+same database and full-load power, which M10 repeated (18.088 mW). ``make
+ir-maps`` ran after the release 1.0 run on its build.

@@ -28,6 +28,7 @@ the RTL of its day. The results are given in the following table.
    same bench, whole run W2 (8404e6a)      23 of 30      18 of 20
    shorter runs, test-mode frame,          24 of 30      19 of 20
    stalled snapshot (b5f8b72)
+   faster bench, whole run W10 (eb56d67)   24 of 30      19 of 20
    ======================================  ============  =============
 
 The first run's survivors led to new checks in the update, resets, collide,
@@ -147,4 +148,6 @@ The check was run once more after the release, with ``patience`` raised from
 multiplies the tools' time-outs. The prover's commands kept their limits of
 20 s and 25 s of CPU, the same five survivors stayed undecided and the count
 stayed at 24 of 30 and 19 of 20 (335 s for the check). The patience of the
-configuration stays at 3, and the pending row names the fixed limits.
+configuration stays at 3, and the pending row names the fixed limits. The runs of release 1.1, W9 and W10
+(the latter with the faster testbench), drew the same 30 mutants and left
+the same six survivors.

@@ -90,6 +90,8 @@ utilization counts cells and macros over the core, the keep-out included.
    W8    signoff_runs.rst       sign-off    --      --       --      --        0    --          --
    C27   route_corridor.rst     global rt.  --      --       --      8         --   --          --
    C28   route_corridor.rst     global rt.  --      --       --      8         --   --          --
+   W9    signoff_runs.rst       sign-off    --      --       --      --        0    --          --
+   W10   release_1_1.rst        sign-off    --      --       --      --        0    --          --
    ====  =====================  ==========  ======  =======  ======  ========  ===  ==========  =====
 
 DRC is the detailed router's count, after the ECO for the B runs, and that
@@ -133,4 +135,6 @@ release commit 0eaf5bd, and it is shown in ``flcs_final.png`` and, without
 its wires, in ``flcs_overview.png``. C25 and C26 are global routes of B9
 with more router iterations and with the strap grid shifted, and C27 and
 C28 global routes after the release with the correlator's and ``pat``'s
-edges moved onto the router's gcell grid; none was kept.
+edges moved onto the router's gcell grid; none was kept. W9 and W10 are
+the runs of ``make signoff`` for release 1.1 on B9, with the fill repair of
+the GDS step and, in W10, the faster testbench.

@@ -33,6 +33,10 @@ runs are listed in the following table.
                                                   (``tool:`` row), see section 8
    W8    B9      0eaf5bd   SIGNOFF OPEN           mutants (``tool:`` row), release
                                                   run, see section 9
+   W9    B9      8427986   SIGNOFF OPEN           mutants (``tool:`` row), fill
+                                                  repair, see section 10
+   W10   B9      eb56d67   SIGNOFF OPEN           mutants (``tool:`` row), release
+                                                  1.1 run, see section 10
    ====  ======  ========  =====================  ==================================
 
 B4 and B5 differ in the SPI input mux of the RTL and in the ECO stages, as
@@ -331,7 +335,7 @@ following table.
    IR drop, full load                  0.43%             1.6%
    power, whole chip, workload         24.99 mW          --
    bin period over 64 bins             63.98 cycles      64 cycles
-   bench run time                      38.9 s            40 s
+   bench check time (CPU sum)          38.9 s (43.4 s)   40 s
    line and branch coverage            99.1%, 97.7%      90%
    mutants, all and control            24/30, 19/20      26/30, 14/20
    ==================================  ================  =============
@@ -361,7 +365,45 @@ As on B7, the flow is on the safe side everywhere but on the reset path of
 the scan modes, which sign-off reads 0.21 ns longer, inside the 0.25 ns
 margin that the scan-mode ECO keeps.
 
-10 Not checked
+10 Release 1.1 runs (W9 and W10)
+================================
+
+W9 and W10 ran ``make signoff THREADS=6`` on clean clones, W9 at commit
+8427986 with the fill repair of the GDS step and W10 at commit eb56d67 with
+the faster testbench as well (``runs/release_1_1.rst``). Both rebuilt B9 to
+the same final DEF as W8 and gave ``SIGNOFF OPEN`` with the same 29 checks
+passed and the mutant bar open. W10's lines were the following.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 37 s
+   PASS  gatesim      22 of 22 items passed, 419 s
+   PASS  power        5 of 5 items passed, 603 s
+   OPEN  mutants      1 of 2 items passed, 672 s
+   PASS  drc          3 of 3 items passed, 1571 s
+   PASS  lvs          27 of 27 items passed, 1640 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF OPEN flcs (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
+
+The figures that changed are given in the following table. Every other
+figure of section 9 is the same in W9 and W10.
+
+.. table:: W8 to W10 figures that differ
+
+   ==================================  =========  =========  =========  =======
+   Figure                              W8         W9         W10        Limit
+   ==================================  =========  =========  =========  =======
+   bench, simulator CPU time           43.4 s     44.7 s     29.2 s     40 s
+   power, whole chip, workload         24.99 mW   24.99 mW   24.98 mW   --
+   ==================================  =========  =========  =========  =======
+
+Section 9 gave the bench time of W8 as 38.9 s, the time of the bench check
+itself, while the figure that the 40 s goal counts is the simulator's CPU
+time over all runs, which sign-off gave as 43.4 s. W9 ran the same bench
+while it was measured beside it. W10's bench is the faster one of release
+1.1, whose power windows start 1.26 us earlier, hence the workload power.
+
+11 Not checked
 ==============
 
 Sign-off leaves the kit's extra DRC rules out (``[decks] extra_rules =
