@@ -125,7 +125,9 @@ with the release run as follows.
    ===============================  ================  ================
 
 The bench time of W7 was read on a loaded machine, and W8's with the other
-runs held.
+runs held. W8's 38.9 s is the time of the bench check, not the sum of the
+runs' simulator CPU time that the 40 s goal counts, which sign-off gave as
+43.4 s in W8, so release 1.0 missed the goal (release 1.1 record, section 5).
 
 4 Runs before the release run
 =============================
