@@ -22,7 +22,8 @@ constraints document.
 The layout figures of these notes were read from the final database of
 layout B8, the one that the whole sign-off run W7 checked at commit 123660f,
 with the kit's views loaded as the layout flow loads them. The release
-layout B9, which the release run W8 checked at commit 0eaf5bd, differs from
+layout B9, which the release runs W8 (release 1.0, commit 0eaf5bd) and W10
+(release 1.1, commit eb56d67) checked, differs from
 B8 in its routing and the repairs made at global route only: the die, the rows, the pad cells and the macros of
 the two final DEFs are the same, and the figures that depend on the routing
 are B9's. Coordinates are
@@ -493,8 +494,10 @@ committed. They are listed in the following table.
 
 The views of layout B8 were first made by ``make views`` at commit 4929716
 in 58 s, and those of the release layout B9 by ``make views`` on the build
-of the release run at commit 0eaf5bd. ``scripts/check_views.py`` passed
-both sets. The GDS is the flow's own,
+of the release run at commit 0eaf5bd. After release 1.1, ``make views`` on
+the build of B9 with the fill repair of the GDS step (at commit f42b059)
+copied the new GDS and kept the other views, whose inputs had not
+changed. ``scripts/check_views.py`` passed all three sets. The GDS is the flow's own,
 copied. The LEF abstract and both netlists are written from ``final.def``,
 the DEF of the sign-off database. The SPEF is extracted from ``final.odb``
 with the platform's rules, which describe one nominal corner, so there is one
@@ -517,9 +520,10 @@ timing of the netlist and SPEF, and the models in the three test modes.
 9 Open items and limitations
 ============================
 
-The release run of ``make signoff``, W8 on layout B9 at commit 0eaf5bd,
-passed 29 checks, the record check among them, and gave ``SIGNOFF OPEN``
-with the mutant bar open. Idle power is closed at 13.8% of full load (M8).
+The release 1.1 run of ``make signoff``, W10 on layout B9 at commit
+eb56d67, passed 29 checks, the record check among them, and gave ``SIGNOFF
+OPEN`` with the mutant bar open. Idle power is closed at 13.8% of full load
+(M10).
 The open items and limitations are listed in the following table with
 their figures.
 
@@ -532,24 +536,25 @@ their figures.
      - Target
      - Run
    * - mutants caught, all and in control logic
-     - 24 of 30 and 19 of 20, the same six survivors as in W6 under sign-off 1.6d. Five change no pin, which the prover cannot decide without a model of the SRAM macros, and the sixth needs a failing macro
+     - 24 of 30 and 19 of 20, the same six survivors as in W6 under sign-off 1.6d. Five change no pin, and the prover stops each of their proofs at its fixed CPU limit of 20 s, and the sixth needs a failing macro
      - 26 of 30, 14 of 20
-     - W8, 0eaf5bd (``tool:`` row of ``signoff/pending``)
+     - W10, eb56d67 (``tool:`` row of ``signoff/pending``)
    * - global route overflow
-     - 3 tracks on 2 gcell edges at the first global route and 15 on 14 after the timing repair, none short of tracks, cleared by the detailed router to 0 violations
+     - 3 tracks on 2 gcell edges at the first global route and 15 on 14 after the timing repair, none short of tracks, cleared by the detailed router to 0 violations; later trials C25 to C28 gave 3 to 10 tracks
      - 0 tracks
      - B9 (correlator corridor record)
    * - kit's extra DRC rules
-     - on the release GDS 324 markers of the fill spacing rules M1Fil.b to M5Fil.b (fill closer than 0.42 um to fill of a neighbouring piece of the open area), besides recommended pad rules and shapes inside the kit's SRAM macros and the platform's bond pad
+     - on the release 1.1 GDS 7,074 markers, all in recommended pad rules or in shapes inside the kit's SRAM macros and the platform's bond pad; the 324 fill spacing markers of release 1.0 are gone
      - clean
-     - ``make drc-extra`` on B9 (release record)
+     - ``make drc-extra`` on B9 (release 1.1 record, section 4)
    * - board load on the output pads
      - 5 pF against the pad pin's 2.10 pF Liberty limit, taken as an exception
      - inside the delay tables
-     - W8, 0eaf5bd
+     - W10, eb56d67
 
 The kit's stricter antenna deck, which sees the pads' inputs, reported no
-violation on the release GDS (release record, section 5).
+violation on the release 1.0 GDS (release 1.0 record, section 5), whose
+wiring release 1.1 keeps.
 
 Two faults were noticed and left as they are. Sign-off's power figure
 counts a flop's clock pin power about twice, so its 24.99 mW (W8) stands
