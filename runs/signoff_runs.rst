@@ -414,6 +414,8 @@ before the machine was stopped. On the release layout B9 it finished in
 shapes of neighbouring pieces of the open area, besides
 recommended rules and shapes of the kit's macros; the results are given in
 the release record (``runs/release_1_0.rst``, section 5), with those of the
-kit's stricter antenna deck, which reported no violation.
+kit's stricter antenna deck, which reported no violation. On the GDS of
+release 1.1, with the fill repair, it finished in 3 h 53 min with the same
+markers less the 324 of fill spacing (``runs/release_1_1.rst``, section 4).
 Power in W1 and W2 is the sign-off figure for a workload window that still
 ran on past the last photon record, which the bench corrected before W3.
