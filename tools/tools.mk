@@ -68,3 +68,9 @@ check_stage_log = python3 tools/check_log.py
 # The unit tests build with Verilator. Their four-state runs take this
 # command, for example tests/unit/corr/run.sh four-state.
 export FOUR_STATE_SIM = poppy sim --seed 1 --threads 4
+
+# The chip bench built outside sign-off, in two states as sign-off runs it,
+# for the ECO's bench run on the frozen RTL.
+BENCH_BUILD     = poppy verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
+                  -DFUNCTIONAL -DUNIT_DELAY= -j $(THREADS)
