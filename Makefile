@@ -199,13 +199,14 @@ clean-flow:
 include flow/backend.mk
 include flow/views.mk
 include tools/measure.mk
+include eco/eco1/eco1.mk
 
 # ---------------------------------------------------------------- CI
 # Every step runs even when one before it fails, and the closing line counts
 # them.
-CI_STEPS = ci-model ci-units ci-function ci-flow ci-measure
+CI_STEPS = ci-model ci-units ci-function ci-eco1 ci-flow ci-measure
 
-.PHONY: ci ci-model ci-units ci-function ci-measure
+.PHONY: ci ci-model ci-units ci-function ci-eco1 ci-measure
 
 ci:
 	@passed=0; failed=0; \
@@ -228,6 +229,8 @@ ci-units: units
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
 
+ci-eco1: eco1-ci
+
 ci-measure: test-measure measure-xcheck measure-bist measure-scan
 
 # ---------------------------------------------------------------- unit tests
@@ -243,35 +246,39 @@ units:
 	$(MAKE) --no-print-directory -C tests/unit/mbist
 
 # ---------------------------------------------------------------- sign-off
-# The layout is built first, ECO included. Every check then runs even when
+# Release 1.1 is built first, then ECO 1 on its routed database. Each level
+# is signed off whole, one after the other, and the project's own checks run
+# on the ECO's layout, which is the one handed on. Every check runs even when
 # one before it fails, each into its own log, and one line per step gives
-# the outcome. A failed build skips the checks, which would otherwise judge
-# an older layout, and counts them as failed. The sign-off step counts as
-# passed only with the verdict SIGNOFF PASS: sign-off ends without an error
-# on SIGNOFF OPEN too, and that step is then shown as OPEN and not passed.
+# the outcome. A failed build skips the checks that would judge it, and
+# counts them as failed. A sign-off step counts as passed only with the
+# verdict SIGNOFF PASS: sign-off ends without an error on SIGNOFF OPEN too,
+# and that step is then shown as OPEN and not passed.
 SIGNOFF_OPTIONS    ?=
-SIGNOFF_CHECKS      = signoff-run measure check-outline
+SIGNOFF_CHECKS      = signoff-run eco1-signoff-run eco1-measure eco1-ir-maps eco1-outline eco1-equiv
 SIGNOFF_LOGS        = $(BUILD)/signoff-steps
 
 .PHONY: signoff signoff-run
 
 signoff:
-	@mkdir -p $(SIGNOFF_LOGS); passed=0; failed=0; built=yes; \
-	for step in gds $(SIGNOFF_CHECKS); do \
+	@mkdir -p $(SIGNOFF_LOGS); passed=0; failed=0; release=yes; eco=yes; \
+	for step in gds eco1 $(SIGNOFF_CHECKS); do \
 	    log=$(SIGNOFF_LOGS)/$$step.log; \
-	    if [ $$built = no ]; then \
+	    case $$step in signoff-run) needs=$$release ;; gds) needs=yes ;; eco1) needs=$$release ;; *) needs=$$eco ;; esac; \
+	    if [ $$needs = no ]; then \
 	        result=SKIP; note="not run, the layout did not build"; \
 	    elif $(MAKE) --no-print-directory $$step > $$log 2>&1; then \
 	        result=PASS; note="$$log $$(grep '^SIGNOFF [A-Z]' $$log | tail -1)"; \
 	    else \
 	        result=FAIL; note="$$log $$(grep '^SIGNOFF [A-Z]' $$log | tail -1)"; \
 	    fi; \
-	    if [ $$step = signoff-run ] && [ $$result = PASS ] && ! grep -q '^SIGNOFF PASS' $$log; then \
-	        result=OPEN; \
-	    fi; \
+	    case $$step in *signoff-run) \
+	        if [ $$result = PASS ] && ! grep -q '^SIGNOFF PASS' $$log; then result=OPEN; fi ;; \
+	    esac; \
 	    if [ $$result = PASS ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	    if [ $$step = gds ] && [ $$result = FAIL ]; then built=no; fi; \
-	    printf '%-5s %-14s %s\n' $$result $$step "$$note"; \
+	    if [ $$step = gds ] && [ $$result != PASS ]; then release=no; eco=no; fi; \
+	    if [ $$step = eco1 ] && [ $$result != PASS ]; then eco=no; fi; \
+	    printf '%-5s %-17s %s\n' $$result $$step "$$note"; \
 	done; \
 	echo "$$passed passed, $$failed not passed"; \
 	test $$failed -eq 0
