@@ -294,6 +294,8 @@ acts from the core cycle after its write unless the table says otherwise.
 ``CMD`` reads 0. A ``CMD`` bit written as 1 gives a pulse of one core cycle,
 and several bits can be written at once. A refused ``BIN_COUNT`` write keeps
 the old value and sets ``FLAGS.access_err``. ``CTRL`` reads back as written.
+The BIST's length and the clear after it are given in section 6.3. ECO 1
+changes no register, field, address or reset value.
 
 6.3 Status register
 -------------------
@@ -325,6 +327,15 @@ that is, from ``rst_n``, from a data-path reset and from the end of a BIST
 until ``clear_busy`` falls. ``ready`` stays set while the BIST and a
 histogram clear run.
 
+``bist_busy`` is set from the second core cycle after the ``CMD`` write that
+starts the BIST reaches the core, and stays set for 35,985 cycles (about
+300 us). In the next cycle the BIST has ended and its clear is owed, in the
+cycle after that the clear is pending, and it then writes for 512 cycles
+with ``clear_busy`` set. A memory access is refused in each of these
+cycles, and is served again from the first cycle after ``clear_busy`` falls,
+the 515th after ``bist_busy`` fell. ECO 1 refuses the access in the first of
+these cycles, which release 1.1 did not refuse (section 10).
+
 6.4 Flags
 ---------
 
@@ -341,7 +352,9 @@ The events are given in the following table.
                         a table was switched
    1      upd_singular  an update found a singular matrix for a detector, which
                         keeps its table
-   2      access_err    a memory access or a ``BIN_COUNT`` write was refused
+   2      access_err    a memory access or a ``BIN_COUNT`` write was refused,
+                        including an access in the cycle in which a BIST ends
+                        (ECO 1)
    3      bist_done     the BIST has finished
    4      bist_fail     the BIST has finished with a failing macro, together
                         with ``bist_done``
@@ -610,13 +623,16 @@ rely on one.
    runs                               registers are held in reset, so the
                                       macro under test in that time is
                                       reported as failing.
-   memory access in the cycle after   Not refused. In that one cycle the BIST
-   the BIST ends                      has ended and the clear that follows it
-                                      is not yet owed, so the access waits out
-                                      the 512-cycle clear and a read can miss
-                                      its frame. The host waits for
-                                      ``STATUS.ready`` after
-                                      ``FLAGS.bist_done``.
+   memory access in the cycle after   Refused (ECO 1), as in the cycles of the
+   the BIST ends                      BIST and of the clear that follows it.
+                                      Release 1.1 did not refuse it and set no
+                                      flag: a read of a word that the clear
+                                      leaves alone returned what the BIST had
+                                      left there, and an access to a cleared
+                                      table waited out the 512-cycle clear,
+                                      far beyond its 24 cycles, so that a read
+                                      missed its frame and the next request
+                                      could overtake a write.
    ``CMD.upd_start`` during an        Ignored, with no flag. With
    update                             ``CTRL.upd_auto`` at 1 the next update
                                       starts as soon as the engine is idle.
