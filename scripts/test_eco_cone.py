@@ -5,10 +5,13 @@
 """Runs eco/eco_cone.py on the netlists of tests/cases/eco: a change of one
 term must give a patch of one gate, a change that no gate reaches must give
 copied cones, and a layout whose logic differs from its synthesis must be
-refused."""
+refused. Its prover must tell a register loaded with the AND of 16 inputs
+from one loaded with 0, which the random patterns can miss, and prove two
+forms of that AND equal."""
 
 import os
 import pathlib
+import shutil
 import subprocess
 import sys
 import tempfile
@@ -39,11 +42,12 @@ def main():
     with tempfile.TemporaryDirectory() as folder:
         status, log, edits = run("new.v", "layout.v", folder)
         checks += 1
-        expected = ["make_instance eco_cell_0 sg13g2_and2_1", "connect_pin {n4} eco_cell_0/A",
-                    "connect_pin {rc} eco_cell_0/B", "connect_pin {eco_net_0} {rq$_DFF_PN0_/D}"]
-        if status != 0 or "ECO strategy       n4 and rc" not in log or \
-                any(line not in edits.splitlines() for line in expected) or edits.count("make_instance") != 1:
-            failures.append(f"one term: expected a patch of one gate on n4, got exit {status}:\n{log}{edits}")
+        # rc joins n2 or n4, the nets that reach rq alone, in one gate
+        patched = [line for line in edits.splitlines() if line.startswith("connect_pin {eco_net_0} ")]
+        if status != 0 or "ECO cells_added    1" not in log or "ECO self_check     18 of 18" not in log or \
+                edits.count("make_instance") != 1 or "connect_pin {rc} eco_cell_0/" not in edits or \
+                patched not in (["connect_pin {eco_net_0} {_4_/A}"], ["connect_pin {eco_net_0} {rq$_DFF_PN0_/D}"]):
+            failures.append(f"one term: expected a patch of one gate before rq, got exit {status}:\n{log}{edits}")
 
     with tempfile.TemporaryDirectory() as folder:
         status, log, edits = run("new_cone.v", "layout.v", folder)
@@ -57,6 +61,22 @@ def main():
         checks += 1
         if status == 0 or "differs from the frozen synthesis" not in log:
             failures.append(f"bad layout: expected a refusal, got exit {status}:\n{log}")
+
+    sys.path.insert(0, str(ROOT / "eco"))
+    import eco_cone
+    library = eco_cone.Library([str(LIBERTY)], [])
+    keys = {name: eco_cone.Keys(eco_cone.Netlist(str(CASES / f"{name}.v")), library)
+            for name in ("rare_zero", "rare_all", "rare_all_b")}
+    data = {name: key.netlist.cells["r$_DFF_PN0_"][1]["D"] for name, key in keys.items()}
+    prover = eco_cone.Prover(shutil.which("z3") or "z3", 60)
+    with tempfile.TemporaryDirectory() as folder:
+        checks += 2
+        if prover.equal([(keys["rare_zero"], data["rare_zero"], keys["rare_all"], data["rare_all"])],
+                        f"{folder}/differ.smt2"):
+            failures.append("prover: took a register loaded with 0 for one loaded with the AND of 16 inputs")
+        if not prover.equal([(keys["rare_all"], data["rare_all"], keys["rare_all_b"], data["rare_all_b"])],
+                            f"{folder}/equal.smt2"):
+            failures.append("prover: did not prove two forms of the AND of 16 inputs equal")
 
     for failure in failures:
         print(f"FAIL {failure}")
