@@ -12,9 +12,11 @@ Baudette-FLCS review table
 
 The architecture was reviewed before design work by reading and arithmetic,
 for faults in ordinary operation, at limits, on errors and at mode changes.
-Later architecture changes were reviewed the same way. Each finding is listed
-in the following table with its severity, the fix and the test or run that
-covers it. Testbench runs are named by their ``+test`` argument.
+Later architecture changes were reviewed the same way, and faults found
+after release are listed as EC rows with the ECO that fixes them. Each
+finding is listed in the following table with its severity, the fix and the
+test or run that covers it. Testbench runs are named by their ``+test``
+argument.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -156,6 +158,11 @@ covers it. Testbench runs are named by their ``+test`` argument.
      - low
      - The test clock muxes stay beside their clock pads. The square lies between pat and the correlator's lower row. The plan's gated-flop figure is taken again from the changed RTL.
      - intake unit tests and every bench run (loss counts read after each overflow), crossings, the gated-flop measurement, sign-off timing of spi_miso and the front-end port
+   * - EC-1
+     - In the cycle in which a BIST ends, bist_busy has fallen and the clear that the BIST owes is not yet pending, so a host memory access decoded then was not refused: a read of pat returned the BIST's pattern, and an access to a cleared table waited out the 512-cycle clear and missed its frame, with no flag (release 1.1).
+     - high
+     - ECO 1: bist_done joins the refusal of memory accesses, so the access is refused with FLAGS.access_err like those during the BIST and the clear. A functional ECO of one gate on layout B9.
+     - bist_end (a read and a write on each cycle from two before the end of the BIST to two after it and around the end of its clear), which fails on the frozen RTL (make eco1-test-frozen); sign-off of the level flcs_eco1
 
 2 Status
 ========
