@@ -23,7 +23,7 @@ ECO1_MAKE           = $(MAKE) --no-print-directory BUILD=$(ECO1_DIR) DESIGN_JSON
                       -o $(ECO1_FLOW)/7_final.odb -o $(ECO1_FLOW)/final.odb -o $(ECO1_FLOW)/final.gds
 
 .PHONY: test-eco eco1 eco1-source eco1-synth eco1-patch eco1-test-frozen eco1-ci eco1-timing eco1-equiv \
-        eco1-measure eco1-ir-maps eco1-outline eco1-views eco1-signoff-run
+        eco1-measure eco1-ir-maps eco1-outline eco1-views eco1-signoff-run eco1-paths
 
 # ---------------------------------------------------------------- patch generator
 # The netlist patch on small netlists, one of them a bad input.
@@ -164,3 +164,14 @@ eco1-test-frozen: $(ECO1_FROZEN_SRC)/design.json $(ECO1_SRC)/design.json
 # ---------------------------------------------------------------- CI
 eco1-ci: $(ECO1_SRC)/design.json eco1-test-frozen test-eco
 	signoff run $(ECO1_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci-eco1
+
+# ---------------------------------------------------------------- patch paths
+# The worst setup and hold paths through the patch's cells, functional mode.
+eco1-paths: $(ECO1_FLOW)/7_final.odb
+	for corner in slow fast; do \
+	    env FLOW_DIR=$(ECO1_FLOW) TIMING_MODE=func TIMING_CORNER=$$corner \
+	        $(PNR_TOOL) -no_splash -threads 1 -exit -log $(ECO1_FLOW)/eco1_paths_$$corner.log eco/eco1/paths.tcl \
+	        > /dev/null || exit 1; \
+	    $(check_stage_log) $(ECO1_FLOW)/eco1_paths_$$corner.log || exit 1; \
+	    grep -h "slack" $(ECO1_FLOW)/reports/eco1_paths_func_$$corner.rpt | sed "s/^/$$corner /"; \
+	done
