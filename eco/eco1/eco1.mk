@@ -107,7 +107,7 @@ $(ECO1_FLOW)/final.gds: $(ECO1_FLOW)/final.odb $(call stamp,eco1_gds,flow/gds.py
 	grep "^GDS" $(ECO1_FLOW)/gds.log
 
 eco1: $(ECO1_FLOW)/final.gds
-	$(MAKE) --no-print-directory eco1-timing
+	$(MAKE) --no-print-directory eco1-timing eco1-paths
 
 # ---------------------------------------------------------------- checks of the ECO layout
 eco1-timing: $(ECO1_FLOW)/7_final.odb
