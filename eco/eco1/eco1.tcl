@@ -33,13 +33,44 @@ global_route -start_incremental
 source $patch_dir/edits.tcl
 
 # ---------------------------------------------------------------- placement
-# Each new cell starts at the centre of the placed cells it connects to, and
-# the legaliser moves it to the nearest free sites.
+# Each new cell starts at the centre of the placed cells that it drives,
+# since its output wire is the one that its own delay depends on, or of all
+# the placed cells that it connects to where it drives none yet. The
+# legaliser then moves it to the nearest free sites.
 proc read_names {file_name} {
     set channel [open $file_name]
     set names [split [string trim [read $channel]] "\n"]
     close $channel
     return $names
+}
+
+proc placed_centre {inst outputs_only} {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        if {$outputs_only && ![$iterm isOutputSignal]} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set peer [$other getInst]
+            if {$peer eq $inst || ![$peer isPlaced]} {
+                continue
+            }
+            set box [$peer getBBox]
+            set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        return {}
+    }
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
 set dbu [$block getDbUnitsPerMicron]
@@ -49,31 +80,16 @@ for {set pass 0} {$pass < 20 && [llength $pending] > 0} {incr pass} {
     set later {}
     foreach name $pending {
         set inst [$block findInst $name]
-        set sum_x 0.0
-        set sum_y 0.0
-        set count 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-                continue
-            }
-            foreach other [$net getITerms] {
-                set peer [$other getInst]
-                if {$peer eq $inst || ![$peer isPlaced]} {
-                    continue
-                }
-                set box [$peer getBBox]
-                set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-                set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-                incr count
-            }
+        set centre [placed_centre $inst 1]
+        if {$centre eq {}} {
+            set centre [placed_centre $inst 0]
         }
-        if {$count == 0} {
+        if {$centre eq {}} {
             lappend later $name
             continue
         }
-        place_inst -name $name -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]] \
-            -status PLACED
+        lassign $centre x y
+        place_inst -name $name -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -status PLACED
     }
     set pending $later
 }
