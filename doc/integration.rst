@@ -26,7 +26,11 @@ layout B9, which the release runs W8 (release 1.0, commit 0eaf5bd) and W10
 (release 1.1, commit eb56d67) checked, differs from
 B8 in its routing and the repairs made at global route only: the die, the rows, the pad cells and the macros of
 the two final DEFs are the same, and the figures that depend on the routing
-are B9's. Coordinates are
+are B9's. Release 1.2 is layout B10, which is B9 with the functional ECO 1
+(ECO record): one gate that refuses a host memory access in the cycle in
+which a BIST ends. The ECO changes no pin, pad, outline, clock tree or
+placed cell of B9, so every figure of these notes holds for B10 unless it
+names B10. Coordinates are
 in um from the southwest corner of the die. The chip is not signed off, and
 section 9 lists what is open.
 
@@ -394,8 +398,9 @@ and the data path is idle. A start at any other time is refused and sets
 of commit adea5f1, whose BIST is unchanged since), and on the final netlist
 of B9 ``status[1]`` rose 35,993 core cycles after the start command in M8.
 The 512-cycle clear follows, with ``STATUS.ready`` low. Memory accesses are
-refused while the BIST and the clear run, but not in the one cycle between
-them (section 9), so the host waits for ``STATUS.ready`` after
+refused with ``FLAGS.access_err`` while the BIST and the clear run and, from
+release 1.2 (ECO 1) on, in the one cycle between them as well, which
+release 1.1 served. The host waits for ``STATUS.ready`` after
 ``FLAGS.bist_done`` before it accesses a memory. The results show in the
 places of the following table.
 
@@ -444,8 +449,10 @@ for them.
 ================
 
 ``make views`` writes the hand-off views of ``flcs_chip`` into
-``build/views`` from the flow's final database, and none of them is
-committed. They are listed in the following table.
+``build/views`` from the flow's final database, and ``make eco1-views``
+writes those of release 1.2 into ``build/eco1/views`` from the database of
+ECO 1. None of them is committed. They are listed in the following table,
+with the figures of release 1.2.
 
 .. table:: Hand-off views
 
@@ -476,12 +483,12 @@ committed. They are listed in the following table.
                                                                            mode
    ``flcs_chip.v``                     final netlist without supply pins:  all            gate-level simulation,
                                        pads, bond pads, SRAMs, cells and                  equivalence, timing with the
-                                       fill, 259,617 instances                            kit's Liberty
+                                       fill, 259,620 instances                            kit's Liberty
    ``flcs_chip_pg.v``                  the same netlist with the supply    all            LVS against the GDS, power-aware
                                        ports VDD, VSS, IOVDD and IOVSS on                 simulation
                                        every cell
    ``flcs_chip_nom.spef``              parasitics of every routed signal   nominal RC     flat timing with ``flcs_chip.v``
-                                       net, 79,218 nets
+                                       net, 79,283 nets
    ``flcs_func.sdc``                   functional constraints: three       ``func``       timing of the main mode, in
                                        asynchronous clocks, port budgets,                 which the models were made
                                        crossings
@@ -492,22 +499,28 @@ committed. They are listed in the following table.
                                        BIST enables held at 1
    ==================================  ==================================  =============  ================================
 
-The views of layout B8 were first made by ``make views`` at commit 4929716
-in 58 s, and those of the release layout B9 by ``make views`` on the build
-of the release run at commit 0eaf5bd. After release 1.1, ``make views`` on
-the build of B9 with the fill repair of the GDS step (at commit f42b059)
-copied the new GDS and kept the other views, whose inputs had not
-changed. ``scripts/check_views.py`` passed all three sets. The GDS is the flow's own,
-copied. The LEF abstract and both netlists are written from ``final.def``,
-the DEF of the sign-off database. The SPEF is extracted from ``final.odb``
-with the platform's rules, which describe one nominal corner, so there is one
-SPEF. Sign-off takes the maximum and minimum RC from the same extraction by
-scaling the capacitance by 1.12 and 0.88, which gives 1,153, 1,029 and 906 pF
-of wire capacitance at the slow, typical and fast corners in W8. Each Liberty
-model is written in a session of its own with only that corner's views
-loaded, from ``flcs_func.sdc`` without its ``set_driving_cell`` line, so the
-functional mode is the mode of the models and no board driver is counted
-into an arc. IOVDD is set to the pad library's 3.0, 3.3 and 3.6 V.
+The views of layout B8 were first made by ``make views`` at commit 4929716 in
+58 s, and those of the release layout B9 by ``make views`` on the build of the
+release run at commit 0eaf5bd. After release 1.1, ``make views`` on the build
+of B9 with the fill repair of the GDS step (at commit f42b059) copied the new
+GDS and kept the other views, whose inputs had not changed. For release 1.2,
+``make eco1-views`` at commit 900196e wrote the views of layout B10 (ECO 1).
+For the integrator, the LEF abstract and the four SDC files are byte for byte
+those of release 1.1: no pin, pin shape, pad or outline changed. The GDS, both
+netlists (one instance more, 259,620) and the SPEF (one net more, 79,283)
+changed with the ECO's gate, and the three Liberty models differ from release
+1.1's by at most 0.18 ps in any value, from the extraction of the nets beside
+the new gate. ``scripts/check_views.py`` passed all four sets. The GDS is the
+flow's own, copied. The LEF abstract and both netlists are written from
+``final.def``, the DEF of the sign-off database. The SPEF is extracted from
+``final.odb`` with the platform's rules, which describe one nominal corner, so
+there is one SPEF. Sign-off takes the maximum and minimum RC from the same
+extraction by scaling the capacitance by 1.12 and 0.88, which gives 1,153,
+1,029 and 906 pF of wire capacitance at the slow, typical and fast corners in
+W8. Each Liberty model is written in a session of its own with only that
+corner's views loaded, from ``flcs_func.sdc`` without its ``set_driving_cell``
+line, so the functional mode is the mode of the models and no board driver is
+counted into an arc. IOVDD is set to the pad library's 3.0, 3.3 and 3.6 V.
 
 The models leave out the two-cycle relation of ``irq`` and ``status``, which
 stays in ``flcs_func.sdc``, so a one-cycle check of those outputs against
@@ -556,12 +569,12 @@ The kit's stricter antenna deck, which sees the pads' inputs, reported no
 violation on the release 1.0 GDS (release 1.0 record, section 5), whose
 wiring release 1.1 keeps.
 
-Two faults were noticed and left as they are. Sign-off's power figure
-counts a flop's clock pin power about twice, so its 24.99 mW (W8) stands
-above the 18.63 mW of the measurement (measurements, section Cell power).
-A memory access in the one core cycle after a BIST ends is not refused
-(interface specification, section 10). It then waits out the clear, and a
-read can miss its frame. The host sequence of section 6.3 avoids it.
+One fault was noticed and left as it is. Sign-off's power figure counts a
+flop's clock pin power about twice, so its 24.99 mW (W8) stands above the
+18.63 mW of the measurement (measurements, section Cell power). The memory
+access in the one core cycle after a BIST ends, which release 1.1 did not
+refuse, is refused from release 1.2 on (ECO 1, interface specification,
+section 10).
 
 No figure of these notes rests on a typical-only SRAM model. The kit's SRAMs
 have slow, typical and fast Liberty files, timing reads the slow and fast
