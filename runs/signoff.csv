@@ -20,3 +20,24 @@ flcs,setup_slack_ns,0.08029
 flcs,synth_cells,60097
 flcs,timed_endpoints,137329
 flcs,wire_length_um,6.78275e+06
+flcs_eco1,bench_bin_cycles,63.98
+flcs_eco1,bench_idle_end_ns,207420
+flcs_eco1,bench_idle_start_ns,70871
+flcs_eco1,bench_partial_end_ns,110300
+flcs_eco1,bench_partial_start_ns,67611
+flcs_eco1,bench_workload_end_ns,229925
+flcs_eco1,bench_workload_start_ns,134594
+flcs_eco1,cell_area_um2,1.53371e+06
+flcs_eco1,core_area_um2,4.72375e+06
+flcs_eco1,die_area_um2,8.75913e+06
+flcs_eco1,excepted_endpoints,17362
+flcs_eco1,exceptions,41
+flcs_eco1,hold_slack_ns,0.113174
+flcs_eco1,max_delays_ns,8
+flcs_eco1,multicycles,8
+flcs_eco1,period_ns,8.333
+flcs_eco1,power_mw,24.9837
+flcs_eco1,setup_slack_ns,0.079753
+flcs_eco1,synth_cells,59971
+flcs_eco1,timed_endpoints,137329
+flcs_eco1,wire_length_um,6.783e+06
