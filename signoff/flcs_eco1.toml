@@ -192,7 +192,9 @@ figure = "cells_resized"
 max    = 0
 
 # The patched net, bist_done and the new gate's output are the only nets
-# whose pins change.
+# whose pins change. The gate sits beside the gate that it drives, where the
+# detailed router also moves two neighbouring nets to reach its pins. Placed
+# 116 um away, it moved none, but the functional setup slack fell by 0.21 ns.
 [[goal]]
 figure = "nets_rerouted"
-max    = 3
+max    = 5
