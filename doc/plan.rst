@@ -513,3 +513,21 @@ The function at the pins is unchanged. The testbench, equivalence,
 crossings and gate simulation from all ones and random starts passed on the
 changed RTL, and the review of the changed clock structure is kept in the
 review table (RV-1 to RV-6).
+
+Release 1.1 (commit eb56d67, layout B9) is frozen as well: its RTL stays in
+``rtl/`` as released, and ``make`` rebuilds its layout unchanged. A later
+change is an ECO on its routed database, with the RTL and bench changes as
+patches in ``eco/`` that make applies to a copy, and with a sign-off level
+of its own. The ECOs are listed in the following table.
+
+.. table:: ECOs on release 1.1
+
+   ===  =============  =====================================================
+   ECO  Level          Change
+   ===  =============  =====================================================
+   1    ``flcs_eco1``  a host memory access in the cycle in which a BIST
+                       ends is refused with ``FLAGS.access_err``, like those
+                       during the BIST and its clear (EC-1 of the review
+                       table); one gate on layout B9, which makes B10 and
+                       release 1.2
+   ===  =============  =====================================================

@@ -92,6 +92,10 @@ utilization counts cells and macros over the core, the keep-out included.
    C28   route_corridor.rst     global rt.  --      --       --      8         --   --          --
    W9    signoff_runs.rst       sign-off    --      --       --      --        0    --          --
    W10   release_1_1.rst        sign-off    --      --       --      --        0    --          --
+   W11   eco1.rst               sign-off    --      --       --      --        0    --          --
+   B10   eco1.rst               GDS         +0.710  0.000    +0.113  --        0    1,533,707   53.29
+   W12   eco1.rst               sign-off    --      --       --      --        0    --          --
+   W13   eco1.rst               sign-off    --      --       --      --        0    --          --
    ====  =====================  ==========  ======  =======  ======  ========  ===  ==========  =====
 
 DRC is the detailed router's count, after the ECO for the B runs, and that
@@ -138,3 +142,11 @@ C28 global routes after the release with the correlator's and ``pat``'s
 edges moved onto the router's gcell grid; none was kept. W9 and W10 are
 the runs of ``make signoff`` for release 1.1 on B9, with the fill repair of
 the GDS step and, in W10, the faster testbench.
+
+B10 is B9 with the functional ECO 1, one gate that refuses a memory access
+in the cycle in which a BIST ends. Its global route is the incremental one
+of the ECO, over the three touched nets alone, so no overflow is given. W11
+was the first whole sign-off run of the level ``flcs_eco1``, on B10 with the
+gate 116 um from its load, and recorded the level's figures. W12 (release
+1.1) and W13 (ECO 1) are the runs of ``make signoff`` for release 1.2 on a
+clean clone, with the measurement run M12 on B10.
