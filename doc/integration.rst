@@ -483,7 +483,7 @@ with the figures of release 1.2.
                                                                            mode
    ``flcs_chip.v``                     final netlist without supply pins:  all            gate-level simulation,
                                        pads, bond pads, SRAMs, cells and                  equivalence, timing with the
-                                       fill, 259,620 instances                            kit's Liberty
+                                       fill, 259,621 instances                            kit's Liberty
    ``flcs_chip_pg.v``                  the same netlist with the supply    all            LVS against the GDS, power-aware
                                        ports VDD, VSS, IOVDD and IOVSS on                 simulation
                                        every cell
@@ -504,23 +504,24 @@ The views of layout B8 were first made by ``make views`` at commit 4929716 in
 release run at commit 0eaf5bd. After release 1.1, ``make views`` on the build
 of B9 with the fill repair of the GDS step (at commit f42b059) copied the new
 GDS and kept the other views, whose inputs had not changed. For release 1.2,
-``make eco1-views`` at commit 900196e wrote the views of layout B10 (ECO 1).
+``make eco1-views`` at commit 5cc43a4 wrote the views of layout B10 (ECO 1).
 For the integrator, the LEF abstract and the four SDC files are byte for byte
 those of release 1.1: no pin, pin shape, pad or outline changed. The GDS, both
-netlists (one instance more, 259,620) and the SPEF (one net more, 79,283)
-changed with the ECO's gate, and the three Liberty models differ from release
-1.1's by at most 0.18 ps in any value, from the extraction of the nets beside
-the new gate. ``scripts/check_views.py`` passed all four sets. The GDS is the
-flow's own, copied. The LEF abstract and both netlists are written from
-``final.def``, the DEF of the sign-off database. The SPEF is extracted from
-``final.odb`` with the platform's rules, which describe one nominal corner, so
-there is one SPEF. Sign-off takes the maximum and minimum RC from the same
-extraction by scaling the capacitance by 1.12 and 0.88, which gives 1,153,
-1,029 and 906 pF of wire capacitance at the slow, typical and fast corners in
-W8. Each Liberty model is written in a session of its own with only that
-corner's views loaded, from ``flcs_func.sdc`` without its ``set_driving_cell``
-line, so the functional mode is the mode of the models and no board driver is
-counted into an arc. IOVDD is set to the pad library's 3.0, 3.3 and 3.6 V.
+netlists (259,621 instances: the gate, and a filler that it split in two) and
+the SPEF (one net more, 79,283) changed with the ECO's gate, and the three
+Liberty models differ from release 1.1's by at most 0.02 ps in any value, from
+the extraction of the nets beside the new gate. ``scripts/check_views.py``
+passed all four sets. The GDS is the flow's own, copied. The LEF abstract and
+both netlists are written from ``final.def``, the DEF of the sign-off
+database. The SPEF is extracted from ``final.odb`` with the platform's rules,
+which describe one nominal corner, so there is one SPEF. Sign-off takes the
+maximum and minimum RC from the same extraction by scaling the capacitance by
+1.12 and 0.88, which gives 1,153, 1,029 and 906 pF of wire capacitance at the
+slow, typical and fast corners in W8. Each Liberty model is written in a
+session of its own with only that corner's views loaded, from
+``flcs_func.sdc`` without its ``set_driving_cell`` line, so the functional
+mode is the mode of the models and no board driver is counted into an arc.
+IOVDD is set to the pad library's 3.0, 3.3 and 3.6 V.
 
 The models leave out the two-cycle relation of ``irq`` and ``status``, which
 stays in ``flcs_func.sdc``, so a one-cycle check of those outputs against
