@@ -37,6 +37,13 @@ runs are listed in the following table.
                                                   repair, see section 10
    W10   B9      eb56d67   SIGNOFF OPEN           mutants (``tool:`` row), release
                                                   1.1 run, see section 10
+   W11   B10     6026b5f   SIGNOFF FAIL           level ``flcs_eco1``, gate 116 um
+                                                  from its load: mutants (no row
+                                                  yet), with ``--record``
+   W12   B9      2f65dbd   SIGNOFF OPEN           mutants (``tool:`` row), release
+                                                  1.2 run, level ``flcs``
+   W13   B10     2f65dbd   SIGNOFF OPEN           mutants (``tool:`` row), release
+                                                  1.2 run, level ``flcs_eco1``
    ====  ======  ========  =====================  ==================================
 
 B4 and B5 differ in the SPI input mux of the RTL and in the ECO stages, as
@@ -419,3 +426,11 @@ release 1.1, with the fill repair, it finished in 3 h 53 min with the same
 markers less the 324 of fill spacing (``runs/release_1_1.rst``, section 4).
 Power in W1 and W2 is the sign-off figure for a workload window that still
 ran on past the last photon record, which the bench corrected before W3.
+
+12 ECO 1
+=========
+
+W11 to W13 are recorded with ECO 1 in ``runs/eco1.rst``, sections 4 and 7.
+W12 signed off release 1.1's level in the release 1.2 run of ``make
+signoff`` and gave the figures of W10 in every item, on a final DEF equal
+to B9's byte for byte.
