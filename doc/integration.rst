@@ -534,10 +534,12 @@ timing of the netlist and SPEF, and the models in the three test modes.
 9 Open items and limitations
 ============================
 
-The release 1.1 run of ``make signoff``, W10 on layout B9 at commit
-eb56d67, passed 29 checks, the record check among them, and gave ``SIGNOFF
-OPEN`` with the mutant bar open. Idle power is closed at 13.8% of full load
-(M10).
+The release 1.2 run of ``make signoff`` at commit 2f65dbd signed off
+release 1.1's level on B9 (W12, 29 checks passed) and the level of ECO 1 on
+B10 (W13, 30 checks passed, the frozen check among them). Both gave
+``SIGNOFF OPEN`` with the mutant bar open under its ``tool:`` row, and the
+release 1.1 run W10 had given the same. Idle power is closed at 13.8% of
+full load (M12 on B10).
 The open items and limitations are listed in the following table with
 their figures.
 
@@ -552,7 +554,7 @@ their figures.
    * - mutants caught, all and in control logic
      - 24 of 30 and 19 of 20, the same six survivors as in W6 under sign-off 1.6d. Five change no pin, and the prover stops each of their proofs at its fixed CPU limit of 20 s, and the sixth needs a failing macro
      - 26 of 30, 14 of 20
-     - W10, eb56d67 (``tool:`` row of ``signoff/pending``)
+     - W13, 2f65dbd (``tool:`` rows of ``signoff/pending``)
    * - global route overflow
      - 3 tracks on 2 gcell edges at the first global route and 15 on 14 after the timing repair, none short of tracks, cleared by the detailed router to 0 violations; later trials C25 to C28 gave 3 to 10 tracks
      - 0 tracks
