@@ -69,16 +69,26 @@ def main():
     instance_pins = {name: pins for _, name, pins in design.instances}
     driver = design.drivers(cells)
 
+    # Spare flops hold no state of the design until an ECO uses them, so
+    # they are counted apart.
     memo = {}
     flops = 0
     gated = 0
+    spares = 0
+    spares_gated = 0
     ungated = collections.defaultdict(list)
     for cell, name, pins in design.instances:
         info = cells.get(cell)
         if info is None or info.kind != "flop":
             continue
-        flops += 1
+        spare = name.lstrip("\\").startswith("spare_")
         clock = pins.get(info.clock_pin)
+        if spare:
+            spares += 1
+            if clock and trace(clock[0], driver, cells, instance_cell, instance_pins, memo)[0]:
+                spares_gated += 1
+            continue
+        flops += 1
         if not clock:
             ungated["unconnected clock pin"].append(name)
             continue
@@ -101,6 +111,7 @@ def main():
             report.write("gated         %d\n" % gated)
             report.write("clock gates   %d\n" % gates)
             report.write("share         %.2f %%\n" % share)
+            report.write("spare flops   %d, %d behind a gate, not counted\n" % (spares, spares_gated))
             for cell in unknown:
                 report.write("no Liberty    %s\n" % cell)
 
@@ -118,8 +129,9 @@ def main():
                     report.write("  %s\n" % name)
 
     verdict = "PASS" if share >= args.limit else "FAIL"
-    print("MEASURE gating %s: %.2f %% of %d flops behind %d clock gates (limit %.0f %%), %s"
-          % (verdict, share, flops, gates, args.limit, args.netlist))
+    print("MEASURE gating %s: %.2f %% of %d flops behind %d clock gates (limit %.0f %%), "
+          "%d spare flops counted apart (%d behind a gate), %s"
+          % (verdict, share, flops, gates, args.limit, spares, spares_gated, args.netlist))
     for root, names in sorted(ungated.items(), key=lambda item: -len(item[1]))[:5]:
         print("  ungated: %6d flops from %s" % (len(names), root))
     return 0 if verdict == "PASS" else 1

@@ -52,9 +52,13 @@ def main():
             print("MEASURE scan FAIL: chain %d runs from %s to %s" % (k, match.group(2), match.group(3)))
             return 1
 
-    flops = sum(1 for cell, _, _ in design.instances if cell in cells and cells[cell].kind == "flop")
-    scan_flops = sum(1 for cell, _, pins in design.instances
-                     if cell in cells and cells[cell].kind == "flop" and "SCD" in cells[cell].inputs())
+    # Spare flops are on no chain until an ECO uses them, so they are
+    # counted apart.
+    all_flops = [(cell, name) for cell, name, _ in design.instances if cell in cells and cells[cell].kind == "flop"]
+    spares = sum(1 for _, name in all_flops if name.lstrip("\\").startswith("spare_"))
+    flops = len(all_flops) - spares
+    scan_flops = sum(1 for cell, name in all_flops
+                     if "SCD" in cells[cell].inputs() and not name.lstrip("\\").startswith("spare_"))
     problems = []
     if sum(lengths.values()) != flops:
         problems.append("the chains hold %d flops, the netlist %d" % (sum(lengths.values()), flops))
@@ -69,7 +73,8 @@ def main():
     with open(args.output, "w") as handle:
         for k in range(CHAINS):
             handle.write("+chain%d=%d\n" % (k, lengths[k] - half_cycles.get(k, 0)))
-    print("scan_lengths: %d flops on %d chains of %s" % (flops, CHAINS, " ".join(str(lengths[k]) for k in range(CHAINS))))
+    print("scan_lengths: %d flops on %d chains of %s, %d spare flops on no chain counted apart"
+          % (flops, CHAINS, " ".join(str(lengths[k]) for k in range(CHAINS)), spares))
     return 0
 
 
