@@ -270,6 +270,9 @@ test-measure: $(SYNTH_NETLIST) $(FINAL_NETLIST) $(FINAL_DIR)/$(FINAL_STAGE)_slow
 	        --power $(MEASURE_CASES)/trees_unknown.rpt
 	$(VERDICT) --name gating --label gating_high.v --log $(MEASURE_DIR)/test/gating_high.log -- \
 	    $(GATING) --netlist $(MEASURE_CASES)/gating_high.v
+	$(GATING) --netlist $(MEASURE_CASES)/gating_spare.v --limit 90 > $(MEASURE_DIR)/test/gating_spare.log; \
+	    grep -q "PASS: 90.00 % of 10 flops .* 3 spare flops counted apart (1 behind a gate)" \
+	        $(MEASURE_DIR)/test/gating_spare.log || (cat $(MEASURE_DIR)/test/gating_spare.log; exit 1)
 	$(EDIT) --netlist $(SYNTH_NETLIST) --edit $(MEASURE_CASES)/xcheck_unreset.edit \
 	    --output $(MEASURE_DIR)/test/unreset.v
 	$(VERDICT) --name xcheck --expect fail --reason "unknown after reset: irq;" --log $(MEASURE_DIR)/test/xcheck.log -- \
