@@ -200,13 +200,15 @@ include flow/backend.mk
 include flow/views.mk
 include tools/measure.mk
 include eco/eco1/eco1.mk
+include eco/spare/spare.mk
+include eco/eco1_metal/eco1_metal.mk
 
 # ---------------------------------------------------------------- CI
 # Every step runs even when one before it fails, and the closing line counts
 # them.
-CI_STEPS = ci-model ci-units ci-function ci-eco1 ci-flow ci-measure
+CI_STEPS = ci-model ci-units ci-function ci-eco1 ci-spare ci-flow ci-measure
 
-.PHONY: ci ci-model ci-units ci-function ci-eco1 ci-measure
+.PHONY: ci ci-model ci-units ci-function ci-eco1 ci-spare ci-measure
 
 ci:
 	@passed=0; failed=0; \
@@ -231,6 +233,10 @@ ci-function:
 
 ci-eco1: eco1-ci
 
+ci-spare: test-spare $(ECO1_SRC)/design.json
+	signoff run $(SPARE_CONFIG) --only lock,design --out $(BUILD)/signoff/ci-spare
+	signoff run $(ECO1_METAL_CONFIG) --only lock,design --out $(BUILD)/signoff/ci-eco1-metal
+
 ci-measure: test-measure measure-xcheck measure-bist measure-scan
 
 # ---------------------------------------------------------------- unit tests
@@ -246,27 +252,35 @@ units:
 	$(MAKE) --no-print-directory -C tests/unit/mbist
 
 # ---------------------------------------------------------------- sign-off
-# Release 1.1 is built first, then ECO 1 on its routed database. Each level
-# is signed off whole, one after the other, and the project's own checks run
-# on the ECO's layout, which is the one handed on. Every check runs even when
-# one before it fails, each into its own log, and one line per step gives
-# the outcome. A failed build skips the checks that would judge it, and
-# counts them as failed. A sign-off step counts as passed only with the
-# verdict SIGNOFF PASS: sign-off ends without an error on SIGNOFF OPEN too,
-# and that step is then shown as OPEN and not passed.
+# Release 1.3: the spare base on release 1.1's routed database, then ECO 1 in
+# metal on its spares. Each level is signed off whole, one after the other,
+# and the project's own checks run on the metal ECO's layout, which is the
+# one handed on. Releases 1.2 (signoff-1.2) and 1.1 (signoff-1.1) keep
+# targets of their own.
+#
+# Every step runs even when one before it fails, each into its own log, and
+# one line per step gives the outcome. A step is written STEP:NEEDS, and is
+# skipped and counted as failed when the build it needs did not pass. A
+# sign-off step counts as passed only with the verdict SIGNOFF PASS:
+# sign-off ends without an error on SIGNOFF OPEN too, and that step is then
+# shown as OPEN and not passed.
 SIGNOFF_OPTIONS    ?=
-SIGNOFF_CHECKS      = signoff-run eco1-signoff-run eco1-measure eco1-ir-maps eco1-outline eco1-equiv
 SIGNOFF_LOGS        = $(BUILD)/signoff-steps
 
-.PHONY: signoff signoff-run
+SIGNOFF_1_3_STEPS   = spare: eco1-metal:spare spare-signoff-run:spare eco1-metal-signoff-run:eco1-metal \
+                      eco1-metal-measure:eco1-metal eco1-metal-ir-maps:eco1-metal eco1-metal-outline:eco1-metal \
+                      eco1-metal-distance:eco1-metal eco1-metal-mask:eco1-metal eco1-metal-equiv:eco1-metal \
+                      eco1-metal-list:eco1-metal
+SIGNOFF_1_2_STEPS   = gds: eco1:gds signoff-run:gds eco1-signoff-run:eco1 eco1-measure:eco1 eco1-ir-maps:eco1 \
+                      eco1-outline:eco1 eco1-equiv:eco1
+SIGNOFF_1_1_STEPS   = gds: signoff-run:gds measure:gds ir-maps:gds check-outline:gds equiv-final:gds
 
-signoff:
-	@mkdir -p $(SIGNOFF_LOGS); passed=0; failed=0; release=yes; eco=yes; \
-	for step in gds eco1 $(SIGNOFF_CHECKS); do \
-	    log=$(SIGNOFF_LOGS)/$$step.log; \
-	    case $$step in signoff-run) needs=$$release ;; gds) needs=yes ;; eco1) needs=$$release ;; *) needs=$$eco ;; esac; \
-	    if [ $$needs = no ]; then \
-	        result=SKIP; note="not run, the layout did not build"; \
+define run_steps
+	@mkdir -p $(SIGNOFF_LOGS); passed=0; failed=0; built=" "; \
+	for pair in $(1); do \
+	    step=$${pair%%:*}; needs=$${pair#*:}; log=$(SIGNOFF_LOGS)/$$step.log; \
+	    if [ -n "$$needs" ] && [ "$${built#* $$needs }" = "$$built" ]; then \
+	        result=SKIP; note="not run, $$needs did not build"; \
 	    elif $(MAKE) --no-print-directory $$step > $$log 2>&1; then \
 	        result=PASS; note="$$log $$(grep '^SIGNOFF [A-Z]' $$log | tail -1)"; \
 	    else \
@@ -275,13 +289,29 @@ signoff:
 	    case $$step in *signoff-run) \
 	        if [ $$result = PASS ] && ! grep -q '^SIGNOFF PASS' $$log; then result=OPEN; fi ;; \
 	    esac; \
-	    if [ $$result = PASS ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	    if [ $$step = gds ] && [ $$result != PASS ]; then release=no; eco=no; fi; \
-	    if [ $$step = eco1 ] && [ $$result != PASS ]; then eco=no; fi; \
-	    printf '%-5s %-17s %s\n' $$result $$step "$$note"; \
+	    if [ $$result = PASS ]; then passed=$$((passed + 1)); built="$$built$$step "; \
+	    else failed=$$((failed + 1)); fi; \
+	    printf '%-5s %-23s %s\n' $$result $$step "$$note"; \
 	done; \
 	echo "$$passed passed, $$failed not passed"; \
 	test $$failed -eq 0
+endef
+
+.PHONY: signoff signoff-1.2 signoff-1.1 signoff-run views views-1.1
+
+signoff:
+	$(call run_steps,$(SIGNOFF_1_3_STEPS))
+
+signoff-1.2:
+	$(call run_steps,$(SIGNOFF_1_2_STEPS))
+
+signoff-1.1:
+	$(call run_steps,$(SIGNOFF_1_1_STEPS))
+
+# Hand-off views of release 1.3, and of release 1.1 (eco1-views gives 1.2's).
+views: eco1-metal-views
+
+views-1.1: flow-views
 
 signoff-run: $(FLOW_DIR)/final.gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS)

@@ -1,5 +1,5 @@
 # ============================================================================
-# paths.tcl : worst paths through the cells that ECO 1 added
+# paths.tcl : worst paths through the cells of an ECO
 # ============================================================================
 
 source [file join [file dirname [info script]] .. .. flow settings.tcl]
@@ -7,7 +7,7 @@ source $script_dir/corners.tcl
 
 set mode   $::env(TIMING_MODE)
 set corner $::env(TIMING_CORNER)
-set report $flow_dir/reports/eco1_paths_${mode}_${corner}.rpt
+set report $flow_dir/reports/$::env(PATH_REPORT)_${mode}_${corner}.rpt
 
 if {$corner eq "slow"} {
     set corner_libs $slow_libs
@@ -24,8 +24,9 @@ read_sdc sdc/flcs_$mode.sdc
 set_propagated_clock [all_clocks]
 read_spef $flow_dir/7_final_rc.spef
 
-# The patch's cells are named by its generator, so they are found by name.
-set patch_pins [get_pins -of_objects [get_cells eco1_cell_*] -filter "direction == output"]
+# The patch's cells are found by name: those that its generator added, or
+# the spares that carry it.
+set patch_pins [get_pins -of_objects [get_cells [split $::env(PATH_CELLS) ","]] -filter "direction == output"]
 if {[llength $patch_pins] == 0} {
     error "no cell of the patch in the database"
 }

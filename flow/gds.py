@@ -24,6 +24,13 @@ GDS_FILES = gds_files.split()
 MAP_FILE = map_file
 SEAL_SCRIPT = os.path.join(os.environ["KLAYOUT_PATH"], "tech", "scripts", "sealring.py")
 
+# On a base with spare cells, front-end fill keeps clear of cell, macro and
+# pad outlines alone. The DEF reader places the routing's vias as cells, so
+# around them a metal-only change would move Activ and GatPoly fill.
+FRONT_FILL = globals().get("front_fill", "instances")
+if FRONT_FILL not in ("instances", "outlines"):
+    raise RuntimeError(f"front_fill must be instances or outlines, not {FRONT_FILL}")
+
 # Die edge to the first fill: the seal ring and its own spacing.
 SEAL_ROOM = 70.0
 
@@ -146,6 +153,8 @@ ring_cells = db.Region()
 for inst in top.each_inst():
     name = inst.cell.name
     if inst.cell.cell_index() == seal_cell.cell_index():
+        continue
+    if FRONT_FILL == "outlines" and name.startswith("VIA_"):
         continue
     if name.startswith("RM_IHPSG13"):
         macro_cells.insert(inst.bbox())

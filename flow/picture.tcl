@@ -35,14 +35,21 @@ set macro_group    0
 set cell_group     7
 set keepout_group  3
 
-if {$view eq "overview"} {
+# The spares view marks spare cells in the viewer's yellow (group 4) over
+# the same overview, at a width where every group stands apart.
+set spare_width    1400
+set spare_group    4
+
+if {$view eq "overview" || $view eq "spares"} {
     gui::show {
         gui::fit
         gui::set_display_controls "*" visible false
 
         foreach inst [[ord::get_db_block] getInsts] {
             set master [$inst getMaster]
-            if {[$master getType] eq "BLOCK"} {
+            if {$view eq "spares" && [string match spare_* [$inst getName]]} {
+                gui::highlight_inst [$inst getName] $spare_group
+            } elseif {[$master getType] eq "BLOCK"} {
                 gui::highlight_inst [$inst getName] $macro_group
             } elseif {[$master isCore]} {
                 if {![$master isFiller]} {
@@ -54,7 +61,7 @@ if {$view eq "overview"} {
         }
         select -type Obstruction -highlight $keepout_group
 
-        save_image -width $overview_width $picture
+        save_image -width [expr {$view eq "spares" ? $spare_width : $overview_width}] $picture
     } false
 }
 

@@ -24,11 +24,11 @@ $(VIEW_FILES) $(VIEW_MODEL_SDC): THREADS = $(VIEWS_THREADS)
 VIEWS_CHECK     = python3 scripts/check_views.py --def $(FLOW_DIR)/final.def --interface doc/interface.rst \
                   --signoff $(SIGNOFF_CONFIG) --top $(TOP)
 
-.PHONY: views view-files test-views
+.PHONY: flow-views view-files test-views
 
 # A flow folder of the build's own is brought up to date first. One named
 # on the command line (FLOW_DIR=...) is only read.
-views:
+flow-views:
 	$(if $(filter $(BUILD)/flow,$(FLOW_DIR)),$(MAKE) --no-print-directory $(FLOW_DIR)/final.gds)
 	$(MAKE) --no-print-directory -j $(VIEWS_JOBS) view-files
 	$(VIEWS_CHECK) --views $(VIEWS_DIR) > $(VIEWS_WORK)/check.rpt; \

@@ -129,7 +129,7 @@ eco1-outline: $(ECO1_FLOW)/final.odb
 	$(ECO1_MAKE) check-outline
 
 eco1-views: $(ECO1_FLOW)/final.gds
-	$(ECO1_MAKE) FLOW_DIR=$(abspath $(ECO1_FLOW)) views
+	$(ECO1_MAKE) FLOW_DIR=$(abspath $(ECO1_FLOW)) flow-views
 
 eco1-signoff-run: $(ECO1_FLOW)/final.gds
 	signoff run $(ECO1_CONFIG) $(SIGNOFF_OPTIONS)
@@ -169,8 +169,8 @@ eco1-ci: $(ECO1_SRC)/design.json eco1-test-frozen test-eco
 # The worst setup and hold paths through the patch's cells, functional mode.
 eco1-paths: $(ECO1_FLOW)/7_final.odb
 	for corner in slow fast; do \
-	    env FLOW_DIR=$(ECO1_FLOW) TIMING_MODE=func TIMING_CORNER=$$corner \
-	        $(PNR_TOOL) -no_splash -threads 1 -exit -log $(ECO1_FLOW)/eco1_paths_$$corner.log eco/eco1/paths.tcl \
+	    env FLOW_DIR=$(ECO1_FLOW) TIMING_MODE=func TIMING_CORNER=$$corner PATH_CELLS="eco1_cell_*" PATH_REPORT=eco1_paths \
+	        $(PNR_TOOL) -no_splash -threads 1 -exit -log $(ECO1_FLOW)/eco1_paths_$$corner.log eco/paths.tcl \
 	        > /dev/null || exit 1; \
 	    $(check_stage_log) $(ECO1_FLOW)/eco1_paths_$$corner.log || exit 1; \
 	    grep -h "slack" $(ECO1_FLOW)/reports/eco1_paths_func_$$corner.rpt | sed "s/^/$$corner /"; \

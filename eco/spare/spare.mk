@@ -1,0 +1,120 @@
+# ============================================================================
+# spare.mk : spare cell base on the routed release database
+# ============================================================================
+
+SPARE_DIR           = $(BUILD)/spare
+SPARE_PLAN_DIR      = $(SPARE_DIR)/plan
+SPARE_FLOW          = $(SPARE_DIR)/flow
+SPARE_CONFIG        = signoff/flcs_spare.toml
+SPARE_LEFS          = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io.lef \
+                      $(foreach m,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lef/$(m).lef)
+SPARE_CELL_LEF      = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+
+# A make of the spare base's own folder, for the checks and views that take
+# a flow folder. It takes the base's databases and the release synthesis as
+# they are.
+SPARE_MAKE          = $(MAKE) --no-print-directory BUILD=$(SPARE_DIR) SYNTH_DIR=$(abspath $(SYNTH_DIR)) \
+                      SIGNOFF_CONFIG=$(SPARE_CONFIG) -o $(abspath $(SYNTH_DIR))/$(TOP).v \
+                      -o $(SPARE_FLOW)/7_final.odb -o $(SPARE_FLOW)/final.odb -o $(SPARE_FLOW)/final.gds
+
+.PHONY: spare spare-plan spare-timing spare-distance spare-list spare-measure spare-ir-maps spare-outline \
+        spare-equiv spare-signoff-run spare-picture test-spare
+
+# ---------------------------------------------------------------- plan
+spare-plan: $(SPARE_PLAN_DIR)/groups.txt
+
+$(SPARE_PLAN_DIR)/groups.txt: $(FLOW_DIR)/final.odb \
+                              $(call stamp,spare_plan,eco/spare/spare_plan.py scripts/check_floorplan.py,$(SPARE_LEFS))
+	mkdir -p $(@D)
+	python3 eco/spare/spare_plan.py --def $(FLOW_DIR)/final.def $(foreach f,$(SPARE_LEFS),--lef $(f)) \
+	    --plan $@.tmp --report $(@D)/plan.rpt
+	mv $@.tmp $@
+
+# ---------------------------------------------------------------- layout
+# The release's final database is copied in as the base's start, with its
+# scan chain record, which the spares leave as it is.
+SPARE_LAYOUT_INPUTS = eco/spare/spare.tcl flow/settings.tcl flow/corners.tcl flow/fill.tcl $(SDC_FUNC)
+
+$(SPARE_FLOW)/spare_route.odb: $(SPARE_PLAN_DIR)/groups.txt $(FLOW_DIR)/7_final.odb \
+                               $(call stamp,spare_route,$(SPARE_LAYOUT_INPUTS),$(BACKEND_VALUES))
+	mkdir -p $(SPARE_FLOW)
+	cp $(FLOW_DIR)/7_final.odb $(SPARE_FLOW)/7_start.odb
+	cp $(FLOW_DIR)/scan_chains.txt $(SPARE_FLOW)/scan_chains.txt
+	env FLOW_DIR=$(SPARE_FLOW) SPARE_PLAN=$(SPARE_PLAN_DIR)/groups.txt \
+	    $(PNR_RUN) -log $(SPARE_FLOW)/spare_route.log eco/spare/spare.tcl > /dev/null
+	$(check_stage_log) $(SPARE_FLOW)/spare_route.log
+
+$(SPARE_FLOW)/7_final.odb: $(SPARE_FLOW)/spare_route.odb \
+                           $(call stamp,spare_final,flow/final.tcl flow/spef.tcl $(BACKEND_COMMON),$(BACKEND_VALUES))
+	rm -rf $(SPARE_FLOW)/reports/7_final_timing.rpt $(SPARE_DIR)/measure $(SPARE_DIR)/equivalence $(SPARE_DIR)/views
+	env FLOW_DIR=$(SPARE_FLOW) FINAL_SOURCE=spare_route FINAL_STAGE=7_final \
+	    $(PNR_RUN) -log $(SPARE_FLOW)/7_final.log flow/final.tcl > /dev/null
+	$(check_stage_log) $(SPARE_FLOW)/7_final.log
+	env FLOW_DIR=$(SPARE_FLOW) SPEF_STAGE=7_final $(DB_RUN) flow/spef.tcl > $(SPARE_FLOW)/7_final_rc.log 2>&1 || \
+	    (tail -5 $(SPARE_FLOW)/7_final_rc.log; exit 1)
+
+$(SPARE_FLOW)/final.odb: $(SPARE_FLOW)/7_final.odb \
+                         $(call stamp,spare_export,flow/export.tcl flow/settings.tcl,$(LAYOUT_VALUES) $(DB_VERSION))
+	env FLOW_DIR=$(SPARE_FLOW) EXPORT_STAGE=7_final $(DB_RUN) flow/export.tcl > $(SPARE_FLOW)/export.log 2>&1 || \
+	    (tail -5 $(SPARE_FLOW)/export.log; exit 1)
+
+# Front-end fill around cell outlines alone, so that a later metal-only
+# change leaves every base layer as it is.
+$(SPARE_FLOW)/final.gds: $(SPARE_FLOW)/final.odb $(call stamp,spare_gds,flow/gds.py flow/fill_space.py,$(GDS_VALUES))
+	$(KLAYOUT_RUN) -r flow/gds.py \
+	    -rd def_file=$(SPARE_FLOW)/final.def \
+	    -rd out_file=$@ \
+	    -rd "lef_files=$(GDS_LEFS)" \
+	    -rd "gds_files=$(GDS_CELLS)" \
+	    -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
+	    -rd front_fill=outlines \
+	    > $(SPARE_FLOW)/gds.log 2>&1 || (tail -5 $(SPARE_FLOW)/gds.log; exit 1)
+	grep "^GDS" $(SPARE_FLOW)/gds.log
+
+spare: $(SPARE_FLOW)/final.gds
+	$(MAKE) --no-print-directory spare-timing spare-distance spare-list
+
+# ---------------------------------------------------------------- checks of the spare base
+spare-timing: $(SPARE_FLOW)/7_final.odb
+	$(SPARE_MAKE) timing-final
+
+# Distances from every standard cell to the nearest group and spare flop.
+spare-distance: $(SPARE_FLOW)/final.odb
+	python3 scripts/spare_distance.py --def $(SPARE_FLOW)/final.def --lef $(SPARE_CELL_LEF) \
+	    --report $(SPARE_DIR)/distance.rpt
+
+# The hand-off list of every spare, for the next ECO.
+spare-list: $(SPARE_FLOW)/final.odb
+	python3 scripts/spare_list.py --def $(SPARE_FLOW)/final.def --lef $(SPARE_CELL_LEF) \
+	    --csv $(SPARE_DIR)/spares.csv
+
+SPARE_RECORDS       = POWER_TABLE=doc/spare_power_table.inc IR_TABLE=doc/spare_ir_table.inc IR_PICTURES=runs/spare
+
+spare-measure: $(SPARE_FLOW)/final.odb
+	$(SPARE_MAKE) $(SPARE_RECORDS) measure
+
+spare-ir-maps: $(SPARE_FLOW)/final.odb
+	mkdir -p runs/spare
+	$(SPARE_MAKE) $(SPARE_RECORDS) ir-maps
+
+spare-outline: $(SPARE_FLOW)/final.odb
+	$(SPARE_MAKE) check-outline
+
+spare-equiv: $(SPARE_FLOW)/7_final.odb
+	$(SPARE_MAKE) equiv-final
+
+spare-signoff-run: $(SPARE_FLOW)/final.gds
+	signoff run $(SPARE_CONFIG) $(SIGNOFF_OPTIONS)
+
+spare-picture: $(SPARE_FLOW)/final.odb
+	mkdir -p runs/spare
+	env FLOW_DIR=$(SPARE_FLOW) PICTURE_STAGE=final PICTURE_VIEW=spares PICTURE_FILE=runs/spare/spare_base.png \
+	    $(PICTURE_RUN) flow/picture.tcl > $(SPARE_FLOW)/picture.log 2>&1 || (tail -5 $(SPARE_FLOW)/picture.log; exit 1)
+
+# ---------------------------------------------------------------- tests
+# The distance check, the spare list and the mask comparison on small
+# layouts, bad ones among them.
+test-spare:
+	python3 scripts/test_spare_distance.py
+	python3 scripts/test_spare_list.py
+	python3 scripts/test_mask_compare.py --threads 2
