@@ -54,13 +54,23 @@ proc candidate_slack {cells} {
     return $worst
 }
 
-proc spare_touch {cells flag} {
+# Spares and their tie nets are kept from optimization in the base, so
+# they are released around each edit.
+proc spare_touch {number cells flag} {
+    global patch_dir
+    set block [ord::get_db_block]
     foreach cell $cells {
-        set inst [[ord::get_db_block] findInst $cell]
+        set inst [$block findInst $cell]
         if {$inst eq "NULL"} {
             error "ECO spare $cell is not in the database"
         }
         $inst setDoNotTouch $flag
+    }
+    foreach name [read_lines $patch_dir/nets_$number.txt] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [string match spare_* $name]} {
+            $net setDoNotTouch $flag
+        }
     }
 }
 
@@ -70,12 +80,12 @@ set choice_lines {}
 foreach line [read_lines $patch_dir/candidates.txt] {
     set number [lindex $line 0]
     set cells [split [lindex $line 1] ","]
-    spare_touch $cells 0
+    spare_touch $number $cells 0
     source $patch_dir/edits_$number.tcl
     estimate_parasitics -placement
     set slack [candidate_slack $cells]
     source $patch_dir/undo_$number.tcl
-    spare_touch $cells 1
+    spare_touch $number $cells 1
     lappend choice_lines [format "candidate %s %s slack %.3f ns" $number [lindex $line 1] $slack]
     if {$slack > $best_slack} {
         set best_slack $slack
@@ -94,9 +104,9 @@ puts [join $choice_lines "\n"]
 
 # ---------------------------------------------------------------- netlist edits
 global_route -start_incremental
-spare_touch $best_cells 0
+spare_touch $best $best_cells 0
 source $patch_dir/edits_$best.tcl
-spare_touch $best_cells 1
+spare_touch $best $best_cells 1
 
 # ---------------------------------------------------------------- routing
 # Only the wires of the nets whose pins changed are taken out. Antennas are
