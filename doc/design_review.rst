@@ -148,12 +148,12 @@ argument.
      - medium
      - The capture procedure fixes launch at the start of the 40 ns tester cycle, capture 8.333 ns later and the strobe at 30 ns; outputs are timed as three-cycle paths.
      - sign-off output_setup and output_hold in capture at every corner; scan capture simulation on the final netlist
-   * - RV-5
+   * - CG-1
      - The plan put no flop of the SPI domain on an ungated branch, while the RTL leaves its 59 flops ungated; the review found no failing case, since spi_sck takes no edge while spi_csn is high.
      - low
      - The plan lists the SPI flops among the ungated groups, with the reason (no edge to save, and a 2.75 ns path from spi_csn into a gate's enable).
      - idle power measurement (SPI quiet); gated-flop measurement
-   * - RV-6
+   * - CG-2
      - Loss count synchronizers sampled in one cycle of eight and free flops gathered at the root: no failing case in the sampling (one Gray bit moves at any edge, a loss reaches LOST0 to LOST_BINS within 24 cycles, the write-side reset is waited out with every-cycle edges). Test clock muxes moved to the root would put the spi_sck and fe_clk domains on a 2.4 mm detour, and a square over pat would leave the flops no rows.
      - low
      - The test clock muxes stay beside their clock pads. The square lies between pat and the correlator's lower row. The plan's gated-flop figure is taken again from the changed RTL.

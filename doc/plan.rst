@@ -506,13 +506,13 @@ reasons. Each commit names the same reason.
    BIST result behind gates
    loss count synchronizers clocked in one cycle of   idle power 15.9% of full load on layout
    eight while the read side runs                     B7 with the free sinks near the root
-                                                      (idle power record, run M6); RV-6
+                                                      (idle power record, run M6); CG-2
    =================================================  ===========================================
 
 The function at the pins is unchanged. The testbench, equivalence,
 crossings and gate simulation from all ones and random starts passed on the
 changed RTL, and the review of the changed clock structure is kept in the
-review table (RV-1 to RV-6).
+review table (RV-1 to RV-4, CG-1 and CG-2).
 
 Release 1.1 (commit eb56d67, layout B9) is frozen as well: its RTL stays in
 ``rtl/`` as released, and ``make`` rebuilds its layout unchanged. A later

@@ -153,7 +153,7 @@ unbalanced: the trunk fell to 49 buffers, but the 2.6 ns of skew against the
 gated registers took 3,535 hold buffers against 1,932, which the outline
 has no room for, so it was not kept. The loss count synchronizers were half
 of the free flops, and their own clock pins took 0.25 mW in idle. Sampled in
-one cycle of eight (plan, section RTL freeze, and review RV-6), they moved
+one cycle of eight (plan, section RTL freeze, and review CG-2), they moved
 behind a gate of their own, and the free trunk fell to 0.89 mW.
 
 The groups of the last two measurements are given in the following table, in
