@@ -267,10 +267,10 @@ units:
 SIGNOFF_OPTIONS    ?=
 SIGNOFF_LOGS        = $(BUILD)/signoff-steps
 
-SIGNOFF_1_3_STEPS   = spare: eco1-metal:spare spare-signoff-run:spare eco1-metal-signoff-run:eco1-metal \
-                      eco1-metal-measure:eco1-metal eco1-metal-ir-maps:eco1-metal eco1-metal-outline:eco1-metal \
-                      eco1-metal-distance:eco1-metal eco1-metal-mask:eco1-metal eco1-metal-equiv:eco1-metal \
-                      eco1-metal-list:eco1-metal
+SIGNOFF_1_3_STEPS   = release-1.3: spare-signoff-run:release-1.3 eco1-metal-signoff-run:release-1.3 \
+                      eco1-metal-measure:release-1.3 eco1-metal-ir-maps:release-1.3 eco1-metal-outline:release-1.3 \
+                      eco1-metal-distance:release-1.3 eco1-metal-mask:release-1.3 eco1-metal-equiv:release-1.3 \
+                      eco1-metal-list:release-1.3
 SIGNOFF_1_2_STEPS   = gds: eco1:gds signoff-run:gds eco1-signoff-run:eco1 eco1-measure:eco1 eco1-ir-maps:eco1 \
                       eco1-outline:eco1 eco1-equiv:eco1
 SIGNOFF_1_1_STEPS   = gds: signoff-run:gds measure:gds ir-maps:gds check-outline:gds equiv-final:gds
@@ -297,7 +297,13 @@ define run_steps
 	test $$failed -eq 0
 endef
 
-.PHONY: signoff signoff-1.2 signoff-1.1 signoff-run views views-1.1
+.PHONY: signoff signoff-1.2 signoff-1.1 signoff-run release-1.3 views views-1.1
+
+# The spare base's GDS merge and the metal ECO's routing and merge overlap,
+# since the ECO starts from the base's database, not from its GDS.
+release-1.3:
+	$(MAKE) --no-print-directory -j 2 $(SPARE_FLOW)/final.gds $(ECO1_METAL_FLOW)/final.gds
+	$(MAKE) --no-print-directory spare eco1-metal
 
 signoff:
 	$(call run_steps,$(SIGNOFF_1_3_STEPS))

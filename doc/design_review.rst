@@ -13,7 +13,9 @@ Baudette-FLCS review table
 The architecture was reviewed before design work by reading and arithmetic,
 for faults in ordinary operation, at limits, on errors and at mode changes.
 Later architecture changes were reviewed the same way, and faults found
-after release are listed as EC rows with the ECO that fixes them. Each
+after release are listed as EC rows with the ECO that fixes them. The CG
+rows are the project's own review of the changed clock structure, and RV-5
+to RV-7 the review of the spare cells and ECO 1 in metal. Each
 finding is listed in the following table with its severity, the fix and the
 test or run that covers it. Testbench runs are named by their ``+test``
 argument.
@@ -163,6 +165,21 @@ argument.
      - high
      - ECO 1: bist_done joins the refusal of memory accesses, so the access is refused with FLAGS.access_err like those during the BIST and the clear. A functional ECO of one gate on layout B9.
      - bist_end (a read and a write on each cycle from two before the end of the BIST to two after it and around the end of its clear), which fails on the frozen RTL (make eco1-test-frozen); sign-off of the level flcs_eco1
+   * - RV-5
+     - A spare cannot move, and a group only within about 300 um lets the gate's output and inputs each run that far. ECO 1's gate 116 um from its load took functional setup from +0.710 to +0.498 ns (W11), so 300 um of drive-1 wire would cost about 1.3 ns, and a long Metal2 wire on the small inverted input breaks the antenna ratio with no diode to repair it.
+     - high
+     - Groups are denser in control logic (within 150 um of every flop of the register, BIST, clock and update control units), the gates with an inverted input are drive 2 with a drive-4 spare buffer, each group holds two spare antenna diodes, the carrier of the patch is chosen by the timed slack of its path, and the metal ECO's functional and BIST setup slack at the slow corner has a goal of at least +0.4 ns.
+     - spare distances by unit (make spare-distance), the paths through the chosen spare at both corners (make eco1-metal-paths), the antenna check of the metal ECO layout, sign-off goals of flcs_eco1_metal
+   * - RV-6
+     - The GDS step draws Activ and GatPoly fill outside every top-cell instance, the DEF reader's via cells among them, so a via that the metal ECO adds or removes cuts or restores a fill tile and moves its grid, and the base masks differ although no cell changed.
+     - high
+     - On the spare levels front-end fill keeps clear of cell, macro and pad outlines alone; release 1.1's and 1.2's GDS are built as before. The comparison covers fill datatypes as well as drawn shapes.
+     - the mask comparison of the spare base and metal ECO GDS (make eco1-metal-mask), which fails on a copy with one base shape moved (make test-spare)
+   * - RV-7
+     - A spare flop with its clock tied needs a clock in the fix, which a metal-only change cannot buffer; a plain reset flop can never join a chain, and the scan measurement, which requires every flop on a chain, fails on the spare base.
+     - medium
+     - Spare flops are the design's scan flop, clocked at insertion from a nearby clock-tree net with at most seven sinks, with data, scan and reset inputs tied low, listed as added sinks of the clock tree with the reason, and counted apart by the gating and scan scripts.
+     - the scan shift and gated-flop measurements on the spare base, the clock tree's fanout in sign-off's electrical check, the frozen clock tree check of flcs_spare
 
 2 Status
 ========

@@ -522,12 +522,111 @@ of its own. The ECOs are listed in the following table.
 
 .. table:: ECOs on release 1.1
 
-   ===  =============  =====================================================
-   ECO  Level          Change
-   ===  =============  =====================================================
-   1    ``flcs_eco1``  a host memory access in the cycle in which a BIST
-                       ends is refused with ``FLAGS.access_err``, like those
-                       during the BIST and its clear (EC-1 of the review
-                       table); one gate on layout B9, which makes B10 and
-                       release 1.2
-   ===  =============  =====================================================
+   =======  ===================  =============================================
+   ECO      Level                Change
+   =======  ===================  =============================================
+   1        ``flcs_eco1``        a host memory access in the cycle in which a
+                                 BIST ends is refused with
+                                 ``FLAGS.access_err``, like those during the
+                                 BIST and its clear (EC-1 of the review
+                                 table); one gate on layout B9, which makes
+                                 B10 and release 1.2
+   spares   ``flcs_spare``       45 spare cell groups placed into layout B9,
+                                 on the frozen RTL (section 11); layout B11
+   1 metal  ``flcs_eco1_metal``  ECO 1 carried by spares of B11 in Metal1 to
+                                 Metal5 alone; layout B12 and release 1.3
+   =======  ===================  =============================================
+
+11 Spare cells
+==============
+
+ECO 1 needed a new gate, which split a filler gap and so changed the base
+layers. Release 1.3 therefore places spare cell groups into release 1.1's
+routed database, and carries ECO 1 on them in metal alone, so that a later
+fix needs new metal masks only.
+
+11.1 Group contents
+-------------------
+
+Each group holds the cells that control fixes use, listed in the following
+table. Every spare input is tied low, so every spare output is constant and
+drives nothing. Names start with ``spare_`` and the group number
+(``spare_g07_nor2b``).
+
+.. table:: Cells of a spare group
+
+   ======================  ====================  =====  =====  =========================================
+   Name                    Cell                  Count  um2    Reason
+   ======================  ====================  =====  =====  =========================================
+   ``inv0``, ``inv1``      ``sg13g2_inv_1``      2      10.9   inverted inputs and outputs, the most
+                                                               common edit
+   ``buf``                 ``sg13g2_buf_4``      1      14.5   drives a long output wire (RV-5)
+   ``nand0``, ``nand1``    ``sg13g2_nand2_1``    2      14.5   enables and qualifiers
+   ``nor0``, ``nor1``      ``sg13g2_nor2_1``     2      14.5   blocks and refusals
+   ``nand2b``              ``sg13g2_nand2b_2``   1      14.5   the form of ECO 1's gate, drive 2 for a
+                                                               long wire (RV-5)
+   ``nor2b``               ``sg13g2_nor2b_2``    1      12.7   as above, in the other polarity
+   ``aoi21``               ``sg13g2_a21oi_1``    1      9.1    an added term in an and-or enable
+   ``oai21``               ``sg13g2_o21ai_1``    1      9.1    the same in the other polarity
+   ``mux2``                ``sg13g2_mux2_1``     1      18.1   a changed select or default value
+   ``xor2``                ``sg13g2_xor2_1``     1      14.5   a polarity or parity fix
+   ``diode0``, ``diode1``  ``sg13g2_antennanp``  2      10.9   antenna repair of a rerouted net, since a
+                                                               metal-only change cannot add a diode
+   ``tie0`` to ``tie3``    ``sg13g2_tielo``      4      29.0   hold every spare input low
+   ======================  ====================  =====  =====  =========================================
+
+A group covers 172.4 um2. The plan had one tie-low cell in each group. A
+group has 28 tied inputs, 32 with a spare flop, and every output of the
+library carries a fanout limit of eight, which sign-off holds, so a group
+has four tie cells with at most eight inputs on each.
+
+Every other group also holds the design's scan flop (``sg13g2_sdfrbpq_1``,
+63.5 um2) with its data, scan and reset inputs tied low, so that it holds 0.
+A metal-only change cannot add a clock buffer, so each spare flop's clock is
+joined at insertion to a nearby clock-tree net that has at most seven sinks,
+which keeps that net within the fanout limit of eight. A leaf within 60 um
+is taken first. East of ``pat`` every leaf of the tree carries eight sinks,
+so there the flop joins the nearest branch net with at most seven sinks, one
+buffer stage above the leaves. Spare flops are on no scan chain, and the
+gating and scan measurements count them apart.
+
+11.2 Area and count
+-------------------
+
+The routed utilization must stay within 53.0 +- 0.5%, which ``make
+check-outline`` holds. Layout B9 is at 53.29% of a 4,723,745 um2 core, which
+leaves 9,940 um2 up to 53.5%. 45 groups and 23 spare flops take 9,217 um2
+(878 cells) and give 53.48%.
+
+11.3 Spread
+-----------
+
+Fixes are likeliest in control logic, so groups are denser there. The
+following rules hold for the straight-line distance between cell centres,
+outside macros, their halos and the keep-out:
+
+* a group within 150 um of every flop of ``flcs_regs``, ``flcs_mbist``,
+  ``flcs_clkrst`` and the update engine's control, taken as every update
+  engine register of at most 10 bits (653 flops in all);
+* a group within 300 um of every other standard cell;
+* a spare flop within 450 um of every standard cell.
+
+``eco/spare/spare_plan.py`` finds the group points on a 10 um grid inside the
+rows, outside every placement blockage and with at least 1,000 um2 of filler
+sites within about 27 um. It covers the control flops first and then every
+other cell, taking at each step the point that reaches the most cells not yet
+reached, with each radius cut by 20 um for the spread of a group's cells. On
+layout B9 this gives 20 groups for the control flops within 130 um, 24 more
+for every cell within 280 um, and one more up to 45. The spare flops go
+first where the 450 um rule (430 um with the margin) needs them, 20 groups,
+and then into the groups farthest from any flop, among those with a clock
+net of at most seven sinks within 100 um.
+
+Each spare takes the free site nearest to its group's point that fits it,
+largest cells first, from the filler sites of the release layout. Every cell
+lies within 32.5 um of its group's point. These sites are used as they are,
+and ``check_placement`` confirms them. The legaliser is not run, because on
+the routed layout it moves cells off filler sites that it does not count as
+free: it scattered the group in the densest register logic by up to 63 um,
+while the router took the planned sites with as many neighbouring nets
+rerouted (303 in both cases).

@@ -200,3 +200,12 @@ min    = 0.4
 [[goal]]
 figure = "setup_slack_mbist_slow_1p08V_125C_ns"
 min    = 0.4
+
+# The netlist patch carried by the chosen spares (build/eco1_metal/patch and
+# the choice report) rewires _014450_, bist_done and three tie nets of the
+# group, and adds the carrier's output and its two inner nets. A comparison
+# of the routed DEF with the spare base's, made before the sign-off run,
+# found no other net changed.
+[[goal]]
+figure = "nets_rerouted"
+max    = 8

@@ -16,7 +16,7 @@ ECO1_METAL_MAKE     = $(MAKE) --no-print-directory BUILD=$(ECO1_METAL_DIR) DESIG
 
 .PHONY: eco1-metal eco1-metal-patch eco1-metal-timing eco1-metal-paths eco1-metal-mask eco1-metal-equiv \
         eco1-metal-measure eco1-metal-ir-maps eco1-metal-outline eco1-metal-distance eco1-metal-list \
-        eco1-metal-views eco1-metal-signoff-run
+        eco1-metal-views eco1-metal-signoff-run eco1-metal-drc-extra
 
 # ---------------------------------------------------------------- netlist patch
 # ECO 1's proved patch, mapped onto free spares of the spare base. Every
@@ -130,3 +130,7 @@ eco1-metal-views: $(ECO1_METAL_FLOW)/final.gds
 
 eco1-metal-signoff-run: $(ECO1_METAL_FLOW)/final.gds
 	signoff run $(ECO1_METAL_CONFIG) $(SIGNOFF_OPTIONS)
+
+# The kit's whole DRC deck with its extra rules, outside make signoff.
+eco1-metal-drc-extra: $(ECO1_METAL_FLOW)/final.gds
+	$(ECO1_METAL_MAKE) drc-extra

@@ -18,7 +18,7 @@ SPARE_MAKE          = $(MAKE) --no-print-directory BUILD=$(SPARE_DIR) SYNTH_DIR=
                       -o $(SPARE_FLOW)/7_final.odb -o $(SPARE_FLOW)/final.odb -o $(SPARE_FLOW)/final.gds
 
 .PHONY: spare spare-plan spare-timing spare-distance spare-list spare-measure spare-ir-maps spare-outline \
-        spare-equiv spare-signoff-run spare-picture test-spare
+        spare-equiv spare-signoff-run spare-picture spare-drc-extra test-spare
 
 # ---------------------------------------------------------------- plan
 spare-plan: $(SPARE_PLAN_DIR)/groups.txt
@@ -118,3 +118,7 @@ test-spare:
 	python3 scripts/test_spare_distance.py
 	python3 scripts/test_spare_list.py
 	python3 scripts/test_mask_compare.py --threads 2
+
+# The kit's whole DRC deck with its extra rules, outside make signoff.
+spare-drc-extra: $(SPARE_FLOW)/final.gds
+	$(SPARE_MAKE) drc-extra
