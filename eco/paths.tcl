@@ -2,7 +2,7 @@
 # paths.tcl : worst paths through the cells of an ECO
 # ============================================================================
 
-source [file join [file dirname [info script]] .. .. flow settings.tcl]
+source [file join [file dirname [info script]] .. flow settings.tcl]
 source $script_dir/corners.tcl
 
 set mode   $::env(TIMING_MODE)

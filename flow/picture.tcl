@@ -35,7 +35,7 @@ set macro_group    0
 set cell_group     7
 set keepout_group  3
 
-# The spares view marks spare cells in the viewer's yellow (group 4) over
+# The spares view marks spare cells in the viewer's red (group 4) over
 # the same overview, at a width where every group stands apart.
 set spare_width    1400
 set spare_group    4
