@@ -627,6 +627,6 @@ largest cells first, from the filler sites of the release layout. Every cell
 lies within 32.5 um of its group's point. These sites are used as they are,
 and ``check_placement`` confirms them. The legaliser is not run, because on
 the routed layout it moves cells off filler sites that it does not count as
-free: it scattered the group in the densest register logic by up to 63 um,
+free: it scattered a group in the densest register logic by up to 104 um,
 while the router took the planned sites with as many neighbouring nets
-rerouted (303 in both cases).
+rerouted (303, against 305 after the legaliser).
