@@ -41,3 +41,24 @@ flcs_eco1,setup_slack_ns,0.079753
 flcs_eco1,synth_cells,59971
 flcs_eco1,timed_endpoints,137329
 flcs_eco1,wire_length_um,6.783e+06
+flcs_spare,bench_bin_cycles,63.98
+flcs_spare,bench_idle_end_ns,207420
+flcs_spare,bench_idle_start_ns,70871
+flcs_spare,bench_partial_end_ns,110300
+flcs_spare,bench_partial_start_ns,67611
+flcs_spare,bench_workload_end_ns,229925
+flcs_spare,bench_workload_start_ns,134594
+flcs_spare,cell_area_um2,1.54291e+06
+flcs_spare,core_area_um2,4.72375e+06
+flcs_spare,die_area_um2,8.75913e+06
+flcs_spare,excepted_endpoints,17362
+flcs_spare,exceptions,41
+flcs_spare,hold_slack_ns,0.106901
+flcs_spare,max_delays_ns,8
+flcs_spare,multicycles,8
+flcs_spare,period_ns,8.333
+flcs_spare,power_mw,25.0256
+flcs_spare,setup_slack_ns,0.067734
+flcs_spare,synth_cells,60097
+flcs_spare,timed_endpoints,137329
+flcs_spare,wire_length_um,6.79033e+06

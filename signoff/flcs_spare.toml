@@ -180,10 +180,11 @@ reason = "spare scan flops, each joined at insertion to a clock tree net of at m
 # ---------------------------------------------------------------- goals
 # Set from the spare plan (build/spare/plan/plan.rpt) before the layout was
 # run: 45 groups of 19 cells (15 spares and four tie cells) and 23 spare
-# flops.
+# flops make 878 cells, of which sign-off counts the 90 antenna diodes as
+# no cells, which leaves 788.
 [[goal]]
 figure = "cells_added"
-max    = 878
+max    = 788
 
 # The spares take filler sites only, so no start cell is removed, moved or
 # resized.
@@ -199,10 +200,11 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# A comparison of the routed DEF with the release's, made before the
-# sign-off run, found the wires of 303 of its nets changed: the 23 clock
-# nets that gained a spare flop, and 280 neighbours whose wires crossed the
-# pins of the new spares and were routed again.
+# A comparison of the routed DEF with the release's found the wires of 303
+# of its nets changed: the 23 clock nets that gained a spare flop, and 280
+# neighbours whose wires crossed the pins of the new spares and were routed
+# again. Sign-off also counts the 180 new tie nets as rerouted, which the
+# first whole run (W14) showed with this goal set to 303.
 [[goal]]
 figure = "nets_rerouted"
-max    = 303
+max    = 483

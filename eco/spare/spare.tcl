@@ -234,7 +234,7 @@ puts "SPARE added [llength $spares] cells and [llength $spare_nets] nets to join
 # The spares stand on the free sites that the plan gave them. The legaliser
 # is not run: on this routed layout it moves cells off filler sites that
 # it does not count as free, and scattered the group in the densest control
-# logic by up to 63 um, while the router took these sites with as many
+# logic by up to 104 um, while the router took these sites with as many
 # neighbouring nets rerouted.
 check_placement -verbose
 
