@@ -46,7 +46,7 @@ define run_equivalence
 	cp -r $(SYNTH_DIR)/stages $(1)/in/stages
 	cp $(SYNTH_DIR)/ref/$(TOP).ref.v $(SYNTH_DIR)/ref/$(TOP).ref.v.boxes $(1)/in/
 	python3 tools/eq_netlist.py --drop-cell bondpad_70x70 --drop-cell sg13g2_Corner \
-	    --drop-cell 'sg13g2_Filler\d+' $(if $(3),--tie-low 'sg13g2_sdf\w+:SCE' $(SCAN_GATES)) \
+	    --drop-cell 'sg13g2_Filler\d+' --drop-unloaded spare_ $(if $(3),--tie-low 'sg13g2_sdf\w+:SCE' $(SCAN_GATES)) \
 	    $(2) > $(1)/in/$(TOP).net.v
 	python3 tools/eq_job.py --top $(TOP) --ref in/$(TOP).ref.v --net in/$(TOP).net.v \
 	    --stages in/stages --clocks "$(CLOCK_PORTS)" --budget $(EQ_BUDGET_S) --threads $(THREADS) \
@@ -54,6 +54,14 @@ define run_equivalence
 	cd $(1) && $(EQ_TOOL) --config job.yaml > eqcheck.log 2>&1; \
 	    status=$$?; tail -3 eqcheck.log; exit $$status
 endef
+
+# Unused spares go, a used one and one that drives a port stay.
+.PHONY: test-eq-netlist
+test-eq-netlist:
+	python3 tools/eq_netlist.py --drop-unloaded spare_ tests/cases/equivalence/spares.v 2>&1 | \
+	    awk '/4 unloaded spare_\* instances taken out/ {count = 1} /spare_g01_(tie0|inv1|nor0|flop) / {bad = 1} \
+	         /spare_g01_inv0 / {used = 1} /spare_g02_buf / {port = 1} \
+	         END {if (count && used && port && !bad) print "EQ NETLIST PASS"; else {print "EQ NETLIST FAIL"; exit 1}}'
 
 # content stamp of a proof
 EQ_INPUTS       = tools/eq_netlist.py tools/eq_job.py
