@@ -233,7 +233,7 @@ ci-function:
 
 ci-eco1: eco1-ci
 
-ci-spare: test-spare $(ECO1_SRC)/design.json
+ci-spare: test-spare test-eq-netlist $(ECO1_SRC)/design.json
 	signoff run $(SPARE_CONFIG) --only lock,design --out $(BUILD)/signoff/ci-spare
 	signoff run $(ECO1_METAL_CONFIG) --only lock,design --out $(BUILD)/signoff/ci-eco1-metal
 

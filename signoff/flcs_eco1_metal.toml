@@ -164,12 +164,15 @@ extra_rules = false
 
 # ---------------------------------------------------------------- frozen
 # Against the spare base's sign-off database. Spares are rewired in Metal1
-# to Metal5 and their vias, so every cell keeps its place, the clock tree and
-# the fillers stay, and every other layer is the base's.
+# to Metal5 and Via1 to Via4, the layers that may change, so every cell
+# keeps its place, the clock tree and the fillers stay, and the layers above
+# Metal5, which sign-off holds by name, keep every wire, via and fill shape.
+# The first whole run (W15) named Metal1 to Metal5 here, which holds them
+# instead.
 [frozen]
 start  = "build/spare/flow/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 # ---------------------------------------------------------------- goals
 # A metal-only change adds, removes, moves and resizes no cell.
