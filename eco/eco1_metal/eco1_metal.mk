@@ -16,7 +16,7 @@ ECO1_METAL_MAKE     = $(MAKE) --no-print-directory BUILD=$(ECO1_METAL_DIR) DESIG
 
 .PHONY: eco1-metal eco1-metal-patch eco1-metal-timing eco1-metal-paths eco1-metal-mask eco1-metal-equiv \
         eco1-metal-measure eco1-metal-ir-maps eco1-metal-outline eco1-metal-distance eco1-metal-list \
-        eco1-metal-views eco1-metal-signoff-run eco1-metal-drc-extra
+        eco1-metal-views eco1-metal-signoff-run eco1-metal-drc-extra eco1-metal-picture
 
 # ---------------------------------------------------------------- netlist patch
 # ECO 1's proved patch, mapped onto free spares of the spare base. Every
@@ -134,3 +134,10 @@ eco1-metal-signoff-run: $(ECO1_METAL_FLOW)/final.gds
 # The kit's whole DRC deck with its extra rules, outside make signoff.
 eco1-metal-drc-extra: $(ECO1_METAL_FLOW)/final.gds
 	$(ECO1_METAL_MAKE) drc-extra
+
+# The README picture of release 1.3: the overview with the spares marked.
+eco1-metal-picture: $(ECO1_METAL_FLOW)/final.odb
+	mkdir -p runs/eco1_metal
+	env FLOW_DIR=$(ECO1_METAL_FLOW) PICTURE_STAGE=final PICTURE_VIEW=spares PICTURE_FILE=runs/eco1_metal/overview.png \
+	    $(PICTURE_RUN) flow/picture.tcl > $(ECO1_METAL_FLOW)/picture.log 2>&1 || \
+	    (tail -5 $(ECO1_METAL_FLOW)/picture.log; exit 1)
