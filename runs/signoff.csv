@@ -41,6 +41,27 @@ flcs_eco1,setup_slack_ns,0.079753
 flcs_eco1,synth_cells,59971
 flcs_eco1,timed_endpoints,137329
 flcs_eco1,wire_length_um,6.783e+06
+flcs_eco1_metal,bench_bin_cycles,63.98
+flcs_eco1_metal,bench_idle_end_ns,207420
+flcs_eco1_metal,bench_idle_start_ns,70871
+flcs_eco1_metal,bench_partial_end_ns,110300
+flcs_eco1_metal,bench_partial_start_ns,67611
+flcs_eco1_metal,bench_workload_end_ns,229925
+flcs_eco1_metal,bench_workload_start_ns,134594
+flcs_eco1_metal,cell_area_um2,1.54291e+06
+flcs_eco1_metal,core_area_um2,4.72375e+06
+flcs_eco1_metal,die_area_um2,8.75913e+06
+flcs_eco1_metal,excepted_endpoints,17362
+flcs_eco1_metal,exceptions,41
+flcs_eco1_metal,hold_slack_ns,0.106901
+flcs_eco1_metal,max_delays_ns,8
+flcs_eco1_metal,multicycles,8
+flcs_eco1_metal,period_ns,8.333
+flcs_eco1_metal,power_mw,25.0259
+flcs_eco1_metal,setup_slack_ns,0.068574
+flcs_eco1_metal,synth_cells,59971
+flcs_eco1_metal,timed_endpoints,137329
+flcs_eco1_metal,wire_length_um,6.79058e+06
 flcs_spare,bench_bin_cycles,63.98
 flcs_spare,bench_idle_end_ns,207420
 flcs_spare,bench_idle_start_ns,70871
