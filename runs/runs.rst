@@ -96,6 +96,10 @@ utilization counts cells and macros over the core, the keep-out included.
    B10   eco1.rst               GDS         +0.710  0.000    +0.113  --        0    1,533,707   53.29
    W12   eco1.rst               sign-off    --      --       --      --        0    --          --
    W13   eco1.rst               sign-off    --      --       --      --        0    --          --
+   B11   spare.rst              GDS         +0.710  0.000    +0.107  --        0    1,542,915   53.48
+   W14   spare.rst              sign-off    --      --       --      --        0    --          --
+   B12   eco1_metal.rst         GDS         +0.710  0.000    +0.107  --        0    1,542,915   53.48
+   W15   eco1_metal.rst         sign-off    --      --       --      --        0    --          --
    ====  =====================  ==========  ======  =======  ======  ========  ===  ==========  =====
 
 DRC is the detailed router's count, after the ECO for the B runs, and that
@@ -150,3 +154,12 @@ was the first whole sign-off run of the level ``flcs_eco1``, on B10 with the
 gate 116 um from its load, and recorded the level's figures. W12 (release
 1.1) and W13 (ECO 1) are the runs of ``make signoff`` for release 1.2 on a
 clean clone, with the measurement run M12 on B10.
+
+B11 is B9 with 45 spare cell groups and 23 spare flops placed into its
+routed database on free sites, with no start cell moved, and B12 is B11 with
+ECO 1 carried by three of its spares in Metal1 to Metal5 alone. Their
+timing figures are sign-off's (W14 on B11, and W15 and the flow on B12,
+which equal B11's in every mode), and their global routes are incremental,
+so no overflow is given. W14 and W15 were the first whole sign-off runs of
+the levels ``flcs_spare`` and ``flcs_eco1_metal``, with ``--record``; the
+measurement runs M13 and M14 belong to them.

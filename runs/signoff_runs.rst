@@ -44,6 +44,12 @@ runs are listed in the following table.
                                                   1.2 run, level ``flcs``
    W13   B10     2f65dbd   SIGNOFF OPEN           mutants (``tool:`` row), release
                                                   1.2 run, level ``flcs_eco1``
+   W14   B11     a3a6494   SIGNOFF FAIL           level ``flcs_spare``: goals (nets
+                                                  rerouted), mutants (``tool:``
+                                                  row), with ``--record``
+   W15   B12     264f751   SIGNOFF FAIL           level ``flcs_eco1_metal``: frozen
+                                                  (layers), mutants (``tool:``
+                                                  row), with ``--record``
    ====  ======  ========  =====================  ==================================
 
 B4 and B5 differ in the SPI input mux of the RTL and in the ECO stages, as
@@ -434,3 +440,12 @@ W11 to W13 are recorded with ECO 1 in ``runs/eco1.rst``, sections 4 and 7.
 W12 signed off release 1.1's level in the release 1.2 run of ``make
 signoff`` and gave the figures of W10 in every item, on a final DEF equal
 to B9's byte for byte.
+
+13 Release 1.3
+==============
+
+W14 and W15 are recorded with the spare base in ``runs/spare.rst`` and with
+ECO 1 in metal in ``runs/eco1_metal.rst``, each in its sign-off section.
+Both drew the release's mutants, or ECO 1's, and left the same seven
+survivors, so the ``tool:`` rows of the two levels stand as at ``flcs`` and
+``flcs_eco1``.
