@@ -139,12 +139,11 @@ ECO 1's own gate on B10.
    ===========================  =========  =========  =========  =========
    Path                         B10 slow   B12 slow   B10 fast   B12 fast
    ===========================  =========  =========  =========  =========
-   setup, ``dp_running_reg`` to  +1.646     +1.035     +5.426     +5.182
-   ``rsp_rdata[29]``
+   setup, to ``rsp_rdata[29]``  +1.646     +1.035     +5.426     +5.182
    hold, to ``bin_count_we``    +1.602     +1.852     +0.625     +0.732
    ===========================  =========  =========  =========  =========
 
-The setup path runs through ``spare_g23_inv0`` (0.17 ns), ``spare_g23_nor1``
+The setup path starts at ``dp_running_reg`` and runs through ``spare_g23_inv0`` (0.17 ns), ``spare_g23_nor1``
 (0.14 ns) and ``spare_g23_buf`` (0.24 ns) at the slow corner. Its hold path
 starts at ``bist_done`` at the slow corner and at ``dp_reset`` at the fast
 one.
@@ -212,12 +211,16 @@ is given in the following table in ns.
    Mode     Corner  Setup W13  Setup W14  Setup W15  Hold W13   Hold W14   Hold W15
    =======  ======  =========  =========  =========  =========  =========  =========
    func     slow    +0.710     +0.710     +0.710     +0.344     +0.346     +0.346
+   func     typ     +2.157     +2.157     +2.157     +0.209     +0.199     +0.199
    func     fast    +2.373     +2.373     +2.373     +0.113     +0.107     +0.107
    shift    slow    +0.081     +0.068     +0.069     +0.344     +0.346     +0.346
+   shift    typ     +3.164     +3.160     +3.160     +0.209     +0.199     +0.199
    shift    fast    +4.867     +4.863     +4.863     +0.113     +0.107     +0.107
    capture  slow    +0.081     +0.068     +0.069     +0.344     +0.346     +0.346
+   capture  typ     +1.976     +1.976     +1.976     +0.209     +0.199     +0.199
    capture  fast    +2.659     +2.659     +2.659     +0.113     +0.107     +0.107
    mbist    slow    +0.710     +0.710     +0.710     +0.344     +0.346     +0.346
+   mbist    typ     +2.157     +2.157     +2.157     +0.209     +0.199     +0.199
    mbist    fast    +2.373     +2.373     +2.373     +0.113     +0.107     +0.107
    =======  ======  =========  =========  =========  =========  =========  =========
 

@@ -234,12 +234,16 @@ table in ns.
    Mode     Corner  Setup, W10  Setup, W14  Hold, W10   Hold, W14
    =======  ======  ==========  ==========  ==========  ==========
    func     slow    +0.710      +0.710      +0.343      +0.346
+   func     typ     +2.157      +2.157      +0.209      +0.199
    func     fast    +2.373      +2.373      +0.113      +0.107
    shift    slow    +0.080      +0.068      +0.343      +0.346
+   shift    typ     +3.164      +3.160      +0.209      +0.199
    shift    fast    +4.866      +4.863      +0.113      +0.107
    capture  slow    +0.080      +0.068      +0.343      +0.346
+   capture  typ     +1.976      +1.976      +0.209      +0.199
    capture  fast    +2.659      +2.659      +0.113      +0.107
    mbist    slow    +0.710      +0.710      +0.343      +0.346
+   mbist    typ     +2.157      +2.157      +0.209      +0.199
    mbist    fast    +2.373      +2.373      +0.113      +0.107
    =======  ======  ==========  ==========  ==========  ==========
 
