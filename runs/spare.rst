@@ -252,3 +252,15 @@ as a risk, fell by 12 ps to +0.068 ns, from ``rst_n`` to
 ``u_intake.bank_word_reg[1][0][8]``. Hold at the fast corner fell by 6 ps.
 Power in sign-off is 25.03 mW against 24.98 mW, and the static drop 0.44%.
 The bench's eleven runs summed 35.7 s of simulator CPU time.
+
+7 Not run
+=========
+
+The spare base was not taken through ``make views``: release 1.3's views
+are written from B12 (``runs/eco1_metal.rst``). Its equivalence to the
+release synthesis was proved by sign-off alone, not by the equivalence
+checker, which ran on B12. The kit's whole DRC deck with its extra rules ran
+on B11's GDS, whose layers below Metal1 and above Metal5 equal B12's; its
+result is given with B12's in ``runs/eco1_metal.rst``, section 8. No spare
+has been used by a fix other than ECO 1, so the spare flops' clocks and the
+antenna diodes are untested in use.
