@@ -169,7 +169,9 @@ nothing taken out before the proof, it took about 3 minutes.
 
    [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
 
-The power table and the IR table of M14 follow. The IR maps are
+The release run of ``make signoff`` measured B12 again as M15, on a clean
+clone at commit a123ddd, with the same figures in every line. The power
+table and the IR table of M15 follow. The IR maps are
 ``runs/eco1_metal/ir_vdd.png`` and ``runs/eco1_metal/ir_vss.png``.
 
 .. include:: ../doc/eco1_metal_power_table.inc
@@ -230,3 +232,51 @@ on B10, and lie well inside the functional worst slack. Sign-off's power of
 the workload is 25.03 mW, as on the spare base, and its IR drop 0.44%. The
 twelve bench runs summed 51.2 s of simulator CPU time, 8.4 s of it in
 ``bist_end``, over the 40 s goal, as in W13.
+
+8 Checks outside sign-off
+=========================
+
+The kit's stricter antenna deck, the copy of the kit's antenna rules that
+the sign-off command's closing notes give for IHP SG13G2, which also sees
+nets into the pads' inputs and counts no diode below 0.16 um2, ran on B12's
+GDS with KLayout in batch mode from 00:00 to 01:03 UTC and reported no
+violation (0 items from the rules Ant.a, Ant.c and Ant.e to Ant.i). The
+metal ECO connected no spare antenna diode, since the router left no
+antenna violation.
+
+DRC_EXTRA
+
+9 Release run
+=============
+
+``make signoff`` ran on a clean clone at commit a123ddd with an empty
+``HOME`` and ``THREADS=6``, from 00:19 to 02:25 UTC (2 h 06 min). It rebuilt
+release 1.1 from the RTL, with a final DEF equal to B9's byte for byte,
+then the spare base and ECO 1 in metal to GDS, whose final DEF files equal
+B11's and B12's of the working runs, signed off both levels and ran the
+project's own checks on B12. Its step lines follow.
+
+.. code-block:: text
+
+   PASS  release-1.3             build/signoff-steps/release-1.3.log
+   OPEN  spare-signoff-run       ... SIGNOFF OPEN flcs_spare (not signed off): 30 passed; open: mutants; not applicable: rebuilt, levels, faults
+   OPEN  eco1-metal-signoff-run  ... SIGNOFF OPEN flcs_eco1_metal (not signed off): 30 passed; open: mutants; not applicable: rebuilt, levels, faults
+   PASS  eco1-metal-measure      build/signoff-steps/eco1-metal-measure.log
+   PASS  eco1-metal-ir-maps      build/signoff-steps/eco1-metal-ir-maps.log
+   PASS  eco1-metal-outline      build/signoff-steps/eco1-metal-outline.log
+   PASS  eco1-metal-distance     build/signoff-steps/eco1-metal-distance.log
+   PASS  eco1-metal-mask         build/signoff-steps/eco1-metal-mask.log
+   PASS  eco1-metal-equiv        build/signoff-steps/eco1-metal-equiv.log
+   PASS  eco1-metal-list         build/signoff-steps/eco1-metal-list.log
+   8 passed, 2 not passed
+
+W17, the level ``flcs_eco1_metal`` in that run, passed 30 checks, among
+them frozen (11 items, 0 changes), every goal, equivalence, bench and gate
+simulation with ``bist_end``, DRC, LVS and the record against W15, with the
+same slack and power as W15. Its mutant draw left the survivors 2, 16, 19,
+21, 23, 29 and 110, as at ``flcs_eco1``, so the ``tool:`` row stands. The
+bench's twelve runs summed 63.7 s of simulator CPU time, 11.4 s in
+``bist_end``, with the kit's DRC deck running beside it. Since neither
+level gave ``SIGNOFF PASS``, no release run of the sign-off command was
+made. The equivalence checker proved B12's netlist equal to ECO 1's
+synthesis (EQUIVALENT) and the mask comparison found 31 layers equal.

@@ -100,6 +100,8 @@ utilization counts cells and macros over the core, the keep-out included.
    W14   spare.rst              sign-off    --      --       --      --        0    --          --
    B12   eco1_metal.rst         GDS         +0.710  0.000    +0.107  --        0    1,542,915   53.48
    W15   eco1_metal.rst         sign-off    --      --       --      --        0    --          --
+   W16   spare.rst              sign-off    --      --       --      --        0    --          --
+   W17   eco1_metal.rst         sign-off    --      --       --      --        0    --          --
    ====  =====================  ==========  ======  =======  ======  ========  ===  ==========  =====
 
 DRC is the detailed router's count, after the ECO for the B runs, and that
@@ -162,4 +164,6 @@ timing figures are sign-off's (W14 on B11, and W15 and the flow on B12,
 which equal B11's in every mode), and their global routes are incremental,
 so no overflow is given. W14 and W15 were the first whole sign-off runs of
 the levels ``flcs_spare`` and ``flcs_eco1_metal``, with ``--record``; the
-measurement runs M13 and M14 belong to them.
+measurement runs M13 and M14 belong to them. W16 and W17 are the runs of
+``make signoff`` for release 1.3 on a clean clone, with the measurement run
+M15 on B12.

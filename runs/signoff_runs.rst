@@ -50,6 +50,11 @@ runs are listed in the following table.
    W15   B12     264f751   SIGNOFF FAIL           level ``flcs_eco1_metal``: frozen
                                                   (layers), mutants (``tool:``
                                                   row), with ``--record``
+   W16   B11     a123ddd   SIGNOFF OPEN           mutants (``tool:`` row), release
+                                                  1.3 run, level ``flcs_spare``
+   W17   B12     a123ddd   SIGNOFF OPEN           mutants (``tool:`` row), release
+                                                  1.3 run, level
+                                                  ``flcs_eco1_metal``
    ====  ======  ========  =====================  ==================================
 
 B4 and B5 differ in the SPI input mux of the RTL and in the ECO stages, as
@@ -444,8 +449,11 @@ to B9's byte for byte.
 13 Release 1.3
 ==============
 
-W14 and W15 are recorded with the spare base in ``runs/spare.rst`` and with
+W14 to W17 are recorded with the spare base in ``runs/spare.rst`` and with
 ECO 1 in metal in ``runs/eco1_metal.rst``, each in its sign-off section.
+W16 and W17 are the release 1.3 run of ``make signoff`` on a clean clone at
+commit a123ddd, on layouts whose final DEF files equal those of W14 and
+W15 byte for byte.
 Both drew the release's mutants, or ECO 1's, and left the same seven
 survivors, so the ``tool:`` rows of the two levels stand as at ``flcs`` and
 ``flcs_eco1``.

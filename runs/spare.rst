@@ -253,6 +253,20 @@ as a risk, fell by 12 ps to +0.068 ns, from ``rst_n`` to
 Power in sign-off is 25.03 mW against 24.98 mW, and the static drop 0.44%.
 The bench's eleven runs summed 35.7 s of simulator CPU time.
 
+W16 is the level's run in the release 1.3 run of ``make signoff`` on a
+clean clone at commit a123ddd, whose rebuilt B9, spare plan and B11 final
+DEF equal those of the working runs byte for byte. It passed 30 checks,
+among them frozen, goals (788 cells added, 483 nets rerouted) and the
+record against W14, with the same slack, power and survivors, and left the
+mutant bar open under its ``tool:`` row. Its bench took 41.3 s on the
+loaded machine.
+
+.. code-block:: text
+
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF OPEN flcs_spare (not signed off): 30 passed; open: mutants; not applicable: rebuilt, levels, faults
+
 7 Not run
 =========
 
