@@ -584,7 +584,7 @@ their figures.
      - 0 tracks
      - B9 (correlator corridor record)
    * - kit's extra DRC rules
-     - on the release 1.1 GDS 7,074 markers, all in recommended pad rules or in shapes inside the kit's SRAM macros and the platform's bond pad; the 324 fill spacing markers of release 1.0 are gone
+     - on the release 1.1 GDS 7,074 markers, all in recommended pad rules or in shapes inside the kit's SRAM macros and the platform's bond pad; the 324 fill spacing markers of release 1.0 are gone. On the spare base's GDS every finished table gave no new class; the extra rules' own deck had not finished when release 1.3 was recorded
      - clean
      - ``make drc-extra`` on B9 (release 1.1 record, section 4)
    * - board load on the output pads

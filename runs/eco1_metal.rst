@@ -244,7 +244,19 @@ violation (0 items from the rules Ant.a, Ant.c and Ant.e to Ant.i). The
 metal ECO connected no spare antenna diode, since the router left no
 antenna violation.
 
-DRC_EXTRA
+The kit's whole DRC deck with its extra rules (``make spare-drc-extra``,
+the kit's ``run_drc.py`` with four parts and no density rules) was started
+at 23:04 UTC on B11's GDS, whose layers below Metal1 and above Metal5 equal
+B12's and whose metal differs from B12's in the eight nets of the patch.
+When this work was committed at 03:10 the 37 rule tables other than the
+extra rules' own deck (``sg13g2_maximal``) had finished, and that deck,
+which took 3 h 53 min on release 1.1's GDS, was still running; a stop of the
+machine ends it, so its markers are not recorded. The finished tables gave
+6,364 markers, and by class every one of them equals release 1.1's count
+(7,074 markers in all) except three classes with fewer: ``M2.c1`` (0
+against 4), ``Pad.d1R`` (0 against 130) and ``Pad.kR`` (0 against 576). No
+class is new. The three may come from the extra rules' deck, which had not
+reported. The deck was not run on B12's own GDS.
 
 9 Release run
 =============
