@@ -38,7 +38,14 @@ EQ_LIBERTY          = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_12
 
 include tools/tools.mk
 
-export FLOW_DIR SYNTH_DIR SDC_FUNC TOP SEED PDK_ROOT FLOW_HOME
+# A derived part sets these: CORE_SIZE keeps its release's core, CTS_HOOK
+# names a script that reshapes the clock tree, and SDC_DIR holds its
+# constraints of every mode. They are empty or sdc for the release.
+CORE_SIZE          ?=
+CTS_HOOK           ?=
+SDC_DIR            ?= sdc
+
+export FLOW_DIR SYNTH_DIR SDC_FUNC TOP SEED PDK_ROOT FLOW_HOME CORE_SIZE CTS_HOOK SDC_DIR
 
 .PHONY: all synth equiv equiv-place floorplan place timing picture \
         check-floorplan check-outline test-floorplan pinout test-pinout test-fill early ci-flow clean-flow
@@ -137,7 +144,7 @@ FLOORPLAN_INPUTS    = flow/floorplan.tcl flow/pads.tcl flow/macros.tcl flow/keep
                       flow/scan_swap.tcl flow/settings.tcl $(SDC_FUNC)
 
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_synth.odb \
-                             $(call stamp,2_floorplan,$(FLOORPLAN_INPUTS),$(LAYOUT_VALUES))
+                             $(call stamp,2_floorplan,$(FLOORPLAN_INPUTS),$(LAYOUT_VALUES) $(CORE_SIZE))
 	$(PNR_RUN) -log $(FLOW_DIR)/2_floorplan.log flow/floorplan.tcl > /dev/null
 	$(check_stage_log) $(FLOW_DIR)/2_floorplan.log
 
@@ -202,6 +209,7 @@ include tools/measure.mk
 include eco/eco1/eco1.mk
 include eco/spare/spare.mk
 include eco/eco1_metal/eco1_metal.mk
+include grade133/grade133.mk
 
 # ---------------------------------------------------------------- CI
 # Every step runs even when one before it fails, and the closing line counts

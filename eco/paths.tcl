@@ -20,7 +20,7 @@ foreach lib $corner_libs {
 read_db $flow_dir/7_final.odb
 
 set ::clock_tree_built 1
-read_sdc sdc/flcs_$mode.sdc
+read_sdc [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "sdc"}]/flcs_$mode.sdc
 set_propagated_clock [all_clocks]
 read_spef $flow_dir/7_final_rc.spef
 

@@ -35,7 +35,7 @@ BACKEND_VALUES  = $(LAYOUT_VALUES) $(ROUTE_OVERFLOW)
 cts: $(FLOW_DIR)/4_cts.odb
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb \
-                       $(call stamp,4_cts,flow/cts.tcl $(BACKEND_COMMON),$(BACKEND_VALUES))
+                       $(call stamp,4_cts,flow/cts.tcl $(CTS_HOOK) $(BACKEND_COMMON),$(BACKEND_VALUES))
 	$(PNR_RUN) -log $(FLOW_DIR)/4_cts.log flow/cts.tcl > /dev/null
 	$(check_stage_log) $(FLOW_DIR)/4_cts.log
 
@@ -60,7 +60,7 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_route.odb \
 # capture and shift, each time on parasitics extracted from the routed DEF
 # as sign-off extracts them. Its result is checked and written out again
 # by the final stage, as 7_final.
-ECO_MODE_RUN = env SDC_FUNC=sdc/flcs_$(1).sdc ECO_MODE=$(1) ECO_SOURCE=$(2) ECO_STAGE=$(3) \
+ECO_MODE_RUN = env SDC_FUNC=$(SDC_DIR)/flcs_$(1).sdc ECO_MODE=$(1) ECO_SOURCE=$(2) ECO_STAGE=$(3) \
 	$(PNR_RUN) -log $(FLOW_DIR)/$(3).log flow/eco_test.tcl > /dev/null
 SPEF_RUN     = env SPEF_STAGE=$(1) $(DB_RUN) flow/spef.tcl > $(FLOW_DIR)/$(1)_rc.log 2>&1 || \
 	(tail -5 $(FLOW_DIR)/$(1)_rc.log; exit 1)
@@ -68,7 +68,7 @@ SPEF_RUN     = env SPEF_STAGE=$(1) $(DB_RUN) flow/spef.tcl > $(FLOW_DIR)/$(1)_rc
 eco: $(FLOW_DIR)/7_final.odb
 
 ECO_INPUTS      = flow/eco.tcl flow/eco_test.tcl flow/spef.tcl flow/fill.tcl flow/final.tcl \
-                  sdc/flcs_capture.sdc sdc/flcs_shift.sdc $(BACKEND_COMMON)
+                  $(SDC_DIR)/flcs_capture.sdc $(SDC_DIR)/flcs_shift.sdc $(BACKEND_COMMON)
 
 $(FLOW_DIR)/7_final.odb: $(FLOW_DIR)/6_final.odb \
                          $(call stamp,7_final,$(ECO_INPUTS),$(BACKEND_VALUES) $(DB_VERSION))
@@ -90,7 +90,7 @@ $(FLOW_DIR)/7_final.odb: $(FLOW_DIR)/6_final.odb \
 # compared with sign-off's slack.
 TIMING_MODES    = func shift capture mbist
 TIMING_CORNERS  = slow fast
-TIMING_INPUTS   = flow/timing.tcl $(foreach m,$(TIMING_MODES),sdc/flcs_$(m).sdc) $(BACKEND_COMMON)
+TIMING_INPUTS   = flow/timing.tcl $(foreach m,$(TIMING_MODES),$(SDC_DIR)/flcs_$(m).sdc) $(BACKEND_COMMON)
 
 timing-final: $(FLOW_DIR)/reports/7_final_timing.rpt
 

@@ -69,6 +69,12 @@ clock_tree_synthesis \
     -root_buf sg13g2_buf_16 \
     -max_skew $cts_max_skew
 
+# A derived part may reshape the built tree before any repair: CTS_HOOK
+# names its script.
+if {[info exists ::env(CTS_HOOK)] && $::env(CTS_HOOK) ne ""} {
+    source $::env(CTS_HOOK)
+}
+
 # The constraints are read again with ::clock_tree_built set, so that
 # budgets that follow the tree see it before any repair.
 set ::clock_tree_built 1

@@ -44,6 +44,13 @@ set row_height  [expr {double([$site getHeight]) / $dbu}]
 set core_width  [expr {$site_width * round(sqrt($core_area * $core_aspect) / $site_width)}]
 set core_height [expr {$row_height * round($core_width / $core_aspect / $row_height)}]
 
+# A derived part keeps its release's outline: CORE_SIZE gives the core's
+# width and height in um, in place of the size from the netlist.
+if {[info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne ""} {
+    lassign $::env(CORE_SIZE) core_width core_height
+    puts [format "FLOORPLAN core size given: %.2f x %.2f um" $core_width $core_height]
+}
+
 # The core corner sits on the site grid, the die on whole microns.
 set edge        [expr {$seal_room + $bond_size + $pad_depth + $ring_room}]
 set edge_x      [expr {$site_width * ceil($edge / $site_width)}]

@@ -29,7 +29,7 @@ read_db $flow_dir/$stage.odb
 
 # ---------------------------------------------------------------- constraints
 set ::clock_tree_built 1
-read_sdc sdc/flcs_$mode.sdc
+read_sdc [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "sdc"}]/flcs_$mode.sdc
 set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------- parasitics

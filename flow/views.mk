@@ -77,9 +77,9 @@ $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEW_SPEF) $(VIEW_MODEL_SDC) $(VIEWS_DB_STAMP) \
 	$(check_stage_log) $(VIEWS_WORK)/$*.log
 
 # ---------------------------------------------------------------- constraints
-$(VIEWS_DIR)/flcs_%.sdc: $(call stamp,views_sdc,$(foreach m,$(VIEW_MODES),sdc/flcs_$(m).sdc),)
+$(VIEWS_DIR)/flcs_%.sdc: $(call stamp,views_sdc,$(foreach m,$(VIEW_MODES),$(SDC_DIR)/flcs_$(m).sdc),)
 	mkdir -p $(@D)
-	cp sdc/flcs_$*.sdc $@
+	cp $(SDC_DIR)/flcs_$*.sdc $@
 
 # ---------------------------------------------------------------- bad inputs
 # Each bad case stands in for one view of the finished set, and the check
