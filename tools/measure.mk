@@ -58,7 +58,7 @@ CAPTURE_LIBERTY_fast = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m
                       $(foreach m,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
 CAPTURE_DELAYS_slow = max
 CAPTURE_DELAYS_fast = min
-CAPTURE_SDC         = sdc/flcs_capture.sdc
+CAPTURE_SDC         = $(SDC_DIR)/flcs_capture.sdc
 CAPTURE_PATTERNS   ?= 4
 
 # Before the clock tree the clock is ideal, as in the placed stage's timing.
