@@ -10,6 +10,13 @@ SPARE_LEFS          = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef
                       $(foreach m,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lef/$(m).lef)
 SPARE_CELL_LEF      = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
+# A derived part may set the plan's count and clock rules and the insertion's
+# clock rule, for example --count-rule room --clock-rule register with
+# SPARE_CLOCK_RULE=register. Empty, they give the release's spare base.
+SPARE_PLAN_OPTIONS ?=
+SPARE_CLOCK_RULE   ?=
+SPARE_CLOCK_REACH  ?=
+
 # A make of the spare base's own folder, for the checks and views that take
 # a flow folder. It takes the base's databases and the release synthesis as
 # they are.
@@ -24,10 +31,11 @@ SPARE_MAKE          = $(MAKE) --no-print-directory BUILD=$(SPARE_DIR) SYNTH_DIR=
 spare-plan: $(SPARE_PLAN_DIR)/groups.txt
 
 $(SPARE_PLAN_DIR)/groups.txt: $(FLOW_DIR)/final.odb \
-                              $(call stamp,spare_plan,eco/spare/spare_plan.py scripts/check_floorplan.py,$(SPARE_LEFS))
+                              $(call stamp,spare_plan,eco/spare/spare_plan.py scripts/check_floorplan.py \
+                              scripts/spare_distance.py,$(SPARE_LEFS) $(SPARE_PLAN_OPTIONS))
 	mkdir -p $(@D)
 	python3 eco/spare/spare_plan.py --def $(FLOW_DIR)/final.def $(foreach f,$(SPARE_LEFS),--lef $(f)) \
-	    --plan $@.tmp --report $(@D)/plan.rpt
+	    --plan $@.tmp --report $(@D)/plan.rpt $(SPARE_PLAN_OPTIONS)
 	mv $@.tmp $@
 
 # ---------------------------------------------------------------- layout
@@ -36,11 +44,12 @@ $(SPARE_PLAN_DIR)/groups.txt: $(FLOW_DIR)/final.odb \
 SPARE_LAYOUT_INPUTS = eco/spare/spare.tcl flow/settings.tcl flow/corners.tcl flow/fill.tcl $(SDC_FUNC)
 
 $(SPARE_FLOW)/spare_route.odb: $(SPARE_PLAN_DIR)/groups.txt $(FLOW_DIR)/7_final.odb \
-                               $(call stamp,spare_route,$(SPARE_LAYOUT_INPUTS),$(BACKEND_VALUES))
+                               $(call stamp,spare_route,$(SPARE_LAYOUT_INPUTS),$(BACKEND_VALUES) $(SPARE_CLOCK_RULE) $(SPARE_CLOCK_REACH))
 	mkdir -p $(SPARE_FLOW)
 	cp $(FLOW_DIR)/7_final.odb $(SPARE_FLOW)/7_start.odb
 	cp $(FLOW_DIR)/scan_chains.txt $(SPARE_FLOW)/scan_chains.txt
-	env FLOW_DIR=$(SPARE_FLOW) SPARE_PLAN=$(SPARE_PLAN_DIR)/groups.txt \
+	env FLOW_DIR=$(SPARE_FLOW) SPARE_PLAN=$(SPARE_PLAN_DIR)/groups.txt SPARE_CLOCK_RULE=$(SPARE_CLOCK_RULE) \
+	    SPARE_CLOCK_REACH=$(SPARE_CLOCK_REACH) \
 	    $(PNR_RUN) -log $(SPARE_FLOW)/spare_route.log eco/spare/spare.tcl > /dev/null
 	$(check_stage_log) $(SPARE_FLOW)/spare_route.log
 
@@ -112,9 +121,10 @@ spare-picture: $(SPARE_FLOW)/final.odb
 	    $(PICTURE_RUN) flow/picture.tcl > $(SPARE_FLOW)/picture.log 2>&1 || (tail -5 $(SPARE_FLOW)/picture.log; exit 1)
 
 # ---------------------------------------------------------------- tests
-# The distance check, the spare list and the mask comparison on small
-# layouts, bad ones among them.
+# The plan's room and clock rules, the distance check, the spare list and
+# the mask comparison on small layouts, bad ones among them.
 test-spare:
+	python3 scripts/test_spare_plan.py
 	python3 scripts/test_spare_distance.py
 	python3 scripts/test_spare_list.py
 	python3 scripts/test_mask_compare.py --threads 2

@@ -38,11 +38,28 @@ global_route -start_incremental
 # tree with at most seven sinks, one buffer stage above the leaves.
 set leaf_reach [expr {60.0 * $dbu}]
 
+# With SPARE_CLOCK_RULE=register a flop joins only a leaf of the register
+# tree, whose sinks are all flop clock pins and which has no macro gate
+# above it, and never falls back to a branch. The speed grade advances the
+# macros' clocks, so a net at or below a macro gate is early. The reach is
+# the plan's own (SPARE_CLOCK_REACH in um, 100 unless set), which gave such
+# a leaf to every group with a flop.
+set clock_rule [expr {[info exists ::env(SPARE_CLOCK_RULE)] ? $::env(SPARE_CLOCK_RULE) : ""}]
+if {$clock_rule ni {"" any register}} {
+    error "SPARE clock rule $clock_rule not known"
+}
+set register_reach_um 100.0
+if {[info exists ::env(SPARE_CLOCK_REACH)] && $::env(SPARE_CLOCK_REACH) ne ""} {
+    set register_reach_um $::env(SPARE_CLOCK_REACH)
+}
+set register_reach [expr {$register_reach_um * $dbu}]
+
 proc clock_source {net} {
     set gated 0
+    set early 0
     for {set depth 0} {$depth < 64} {incr depth} {
         foreach bterm [$net getBTerms] {
-            return [list [$bterm getName] $gated]
+            return [list [$bterm getName] $gated $early]
         }
         set driver {}
         foreach iterm [$net getITerms] {
@@ -51,11 +68,14 @@ proc clock_source {net} {
             }
         }
         if {$driver eq {}} {
-            return [list {} $gated]
+            return [list {} $gated $early]
         }
         set master [[$driver getMaster] getName]
         if {[string match *lgcp* $master]} {
             set gated 1
+        }
+        if {[string match *u_macro_gate* [$driver getName]]} {
+            set early 1
         }
         set input NULL
         foreach pin {CLK A A0 pad} {
@@ -65,15 +85,34 @@ proc clock_source {net} {
             }
         }
         if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-            return [list {} $gated]
+            return [list {} $gated $early]
         }
         set net [$input getNet]
     }
-    return [list {} $gated]
+    return [list {} $gated $early]
+}
+
+proc register_leaf {net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return 0
+    }
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set master [[[$iterm getInst] getMaster] getName]
+        if {![regexp {^sg13g2_s?df} $master] || [[$iterm getMTerm] getName] ne "CLK"} {
+            return 0
+        }
+        incr sinks
+    }
+    return [expr {$sinks > 0}]
 }
 
 set leaves {}
 set untraced {}
+set refused 0
 foreach net [$block getNets] {
     set driver {}
     set sinks 0
@@ -87,15 +126,25 @@ foreach net [$block getNets] {
     if {$driver eq {} || ![string match clkbuf_* [$driver getName]] || $sinks > 7} {
         continue
     }
-    lassign [clock_source $net] root gated
+    lassign [clock_source $net] root gated early
     if {$root eq {}} {
         lappend untraced [$net getName]
         continue
     }
     set kind [expr {[string match clkbuf_leaf_* [$driver getName]] ? "leaf" : "branch"}]
+    if {$clock_rule eq "register"} {
+        if {$early || ![register_leaf $net]} {
+            incr refused
+            continue
+        }
+        set kind leaf
+    }
     lappend leaves [list $net $root $gated $kind]
 }
 puts "SPARE clock nets with at most seven sinks: [llength $leaves], [llength $untraced] not traced to a clock port"
+if {$clock_rule eq "register"} {
+    puts "SPARE clock rule register: $refused nets left out, with a sink that is no flop's clock or below a macro gate"
+}
 
 proc net_distance {net x y} {
     set best 1e30
@@ -191,7 +240,7 @@ foreach group $groups {
     if {$has_flop} {
         set best {}
         set best_distance 1e30
-        foreach wanted {leaf branch} {
+        foreach wanted [expr {$clock_rule eq "register" ? "leaf" : "leaf branch"}] {
             foreach leaf $leaves {
                 lassign $leaf net root gated kind
                 if {$kind ne $wanted && $wanted eq "leaf"} {
@@ -219,6 +268,9 @@ foreach group $groups {
         if {$best eq {}} {
             error "SPARE no clock net for group $group"
         }
+        if {$clock_rule eq "register" && $best_distance > $register_reach} {
+            error "SPARE no register-tree leaf within $register_reach_um um of group $group"
+        }
         lassign $best net root gated kind
         [[$block findInst spare_${group}_flop] findITerm CLK] connect $net
         lappend spare_nets $net
@@ -228,6 +280,22 @@ foreach group $groups {
 }
 global_connect
 puts [join $flop_report "\n"]
+
+# Joined flop clocks against the register rule
+if {$clock_rule eq "register"} {
+    foreach group $groups {
+        set flop [$block findInst spare_${group}_flop]
+        if {$flop eq "NULL"} {
+            continue
+        }
+        set net [[$flop findITerm CLK] getNet]
+        set sinks [expr {[llength [$net getITerms]] - 1}]
+        if {[lindex [clock_source $net] 2] || ![register_leaf $net] || $sinks > 8} {
+            error "SPARE spare_${group}_flop on [$net getName] breaks the register rule"
+        }
+        puts "SPARE register leaf [$net getName]: $sinks flop clock pins, spare_${group}_flop among them"
+    }
+}
 puts "SPARE added [llength $spares] cells and [llength $spare_nets] nets to join"
 
 # ---------------------------------------------------------------- placement

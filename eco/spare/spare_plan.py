@@ -3,6 +3,7 @@
 # spare_plan.py : spare group points from the release layout
 # ============================================================================
 import argparse
+import fnmatch
 import math
 import os
 import re
@@ -13,6 +14,7 @@ import numpy
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, os.path.join(ROOT, "scripts"))
 import check_floorplan  # noqa: E402
+import spare_distance  # noqa: E402
 
 # ---------------------------------------------------------------- group contents
 # Name suffix, cell. Four tie cells, because every output of the library
@@ -33,6 +35,11 @@ FLOP_CELL = "sg13g2_sdfrbpq_1"
 CONTROL_UNITS = ("u_core.u_regs.", "u_core.u_mbist.", "u_core.u_clkrst.")
 UPDATE_UNIT = "u_core.u_update."
 CONTROL_BITS = 10
+
+# A leaf of the register tree clocks flops alone. The macros' clock gates
+# and all below them run early under the speed grade's clock advance.
+FLOP_MASTER = re.compile(r"^sg13g2_s?df")
+MACRO_GATE = "*u_macro_gate*"
 
 BIN = 10.0
 
@@ -76,11 +83,14 @@ def cover_counts(candidates, demand, radius, chunk=512):
     return numpy.vstack(rows)
 
 
-def greedy(candidates, demand, radius, chosen, label):
+def greedy(candidates, demand, radius, chosen, label, strict=True):
     """Adds candidates until every demand point lies within the radius of a
-    chosen point, taking the one that covers the most at each step."""
-    if len(demand) == 0:
+    chosen point, taking the one that covers the most at each step. Unless
+    strict, it stops short where no candidate covers more."""
+    if len(demand) == 0 or (len(candidates) == 0 and not strict):
         return chosen
+    if len(candidates) == 0:
+        raise SystemExit(f"SPARE PLAN FAIL: {len(demand)} {label} bins and no point to reach them")
     covered = numpy.zeros(len(demand), bool)
     for index in chosen:
         covered |= numpy.hypot(candidates[index, 0] - demand[:, 0], candidates[index, 1] - demand[:, 1]) <= radius
@@ -89,6 +99,8 @@ def greedy(candidates, demand, radius, chosen, label):
         gains = (matrix & ~covered).sum(axis=1)
         best = int(numpy.argmax(gains))
         if gains[best] == 0:
+            if not strict:
+                return chosen
             left = demand[~covered]
             raise SystemExit(f"SPARE PLAN FAIL: {len(left)} {label} bins out of reach, first at {left[0]}")
         chosen.append(best)
@@ -139,6 +151,75 @@ def take_site(runs, point, width):
     return x, y, orient
 
 
+def below_macro_gates(design, classes, outputs):
+    """Nets driven by a macro's clock gate or by any cell below it."""
+    components = design["components"]
+    driven = {}
+    for net, pins in design["nets"].items():
+        for name, pin in pins:
+            if name in components and pin in outputs.get(components[name]["master"], ()):
+                driven.setdefault(name, []).append(net)
+    stack = [name for name in components if fnmatch.fnmatchcase(name, MACRO_GATE)]
+    seen = set(stack)
+    early = set()
+    while stack:
+        for net in driven.get(stack.pop(), []):
+            early.add(net)
+            for name, _ in design["nets"][net]:
+                master = components.get(name, {}).get("master")
+                if name in seen or classes.get(master) != "CORE" or FLOP_MASTER.match(master):
+                    continue
+                seen.add(name)
+                stack.append(name)
+    return early
+
+
+def register_leaf(components, sinks):
+    """Every sink is the clock pin of a flop."""
+    return bool(sinks) and all(FLOP_MASTER.match(components[name]["master"]) and pin == "CLK"
+                               for name, pin in sinks)
+
+
+def place_flops(points, clock_distance, reach, cell_bins, radius, strict):
+    """Groups that get a spare flop: first those that the 450 um rule needs,
+    then the groups farthest from any flop, until every other group has one.
+    Only groups with a clock net in reach are taken."""
+    eligible = numpy.flatnonzero(clock_distance <= reach)
+    flop_groups = [int(eligible[k]) for k in greedy(points[eligible], cell_bins, radius, [], "spare flop", strict)]
+    needed = len(flop_groups)
+    while len(flop_groups) < (len(points) + 1) // 2:
+        if flop_groups:
+            flop_points = points[flop_groups]
+            distance = numpy.min(numpy.hypot(points[:, None, 0] - flop_points[None, :, 0],
+                                             points[:, None, 1] - flop_points[None, :, 1]), axis=1)
+        else:
+            distance = numpy.full(len(points), numpy.inf)
+        distance[flop_groups] = -1
+        distance[clock_distance > reach] = -1
+        if distance.max() < 0:
+            break
+        flop_groups.append(int(numpy.argmax(distance)))
+    return flop_groups, needed, len(eligible)
+
+
+def cover(demand, points, radius):
+    """Demand points whose 10 um bin lies beyond the radius of every point,
+    and the worst distance of a demand point to its nearest point."""
+    if len(demand) == 0:
+        return 0, 0.0
+    if len(points) == 0:
+        return len(demand), math.inf
+    centres = (numpy.floor(demand / BIN) + 0.5) * BIN
+    far = worst = 0
+    for start in range(0, len(demand), 4096):
+        block = slice(start, start + 4096)
+        to_bin = numpy.hypot(centres[block, None, 0] - points[None, :, 0], centres[block, None, 1] - points[None, :, 1])
+        to_point = numpy.hypot(demand[block, None, 0] - points[None, :, 0], demand[block, None, 1] - points[None, :, 1])
+        far += int((to_bin.min(axis=1) > radius).sum())
+        worst = max(worst, float(to_point.min(axis=1).max()))
+    return far, worst
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True, help="release routed DEF")
@@ -155,6 +236,13 @@ def main():
                         help="farthest clock net with at most seven sinks from a group that gets a flop")
     parser.add_argument("--groups", type=int, default=45, help="groups to place at least")
     parser.add_argument("--utilization-max", type=float, default=53.5)
+    parser.add_argument("--count-rule", choices=("planned", "room"), default="planned",
+                        help="planned: every group that the spread rule and --groups give; "
+                             "room: as many of them as fit under the band's top less --room-margin")
+    parser.add_argument("--room-margin", type=float, default=0.02, help="percent kept under the band's top")
+    parser.add_argument("--clock-rule", choices=("any", "register"), default="any",
+                        help="any: a flop may join any clock net of the tree with at most seven sinks; "
+                             "register: only a leaf whose sinks are all flop clock pins, outside the macro gates")
     parser.add_argument("--plan", required=True, help="group points to write")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -218,11 +306,13 @@ def main():
     areas = numpy.array(filler_area)
     cell_x = numpy.floor((fillers[:, 0] - core[0]) / 5.0).astype(int)
     cell_y = numpy.floor((fillers[:, 1] - core[1]) / 5.0).astype(int)
-    binned = numpy.zeros((cell_x.max() + 12, cell_y.max() + 12))
-    numpy.add.at(binned, (cell_x + 5, cell_y + 5), areas)
-    window = numpy.cumsum(numpy.cumsum(numpy.pad(binned, ((1, 0), (1, 0))), axis=0), axis=1)
     grid_x = numpy.floor((grid[:, 0] - core[0]) / 5.0).astype(int) + 5
     grid_y = numpy.floor((grid[:, 1] - core[1]) / 5.0).astype(int) + 5
+    # The bins reach past the last filler as far as the grid does.
+    binned = numpy.zeros((max(cell_x.max(), grid_x.max()) + 12,
+                          max(cell_y.max(), grid_y.max()) + 12))
+    numpy.add.at(binned, (cell_x + 5, cell_y + 5), areas)
+    window = numpy.cumsum(numpy.cumsum(numpy.pad(binned, ((1, 0), (1, 0))), axis=0), axis=1)
     low_x, high_x = numpy.clip(grid_x - 5, 0, None), numpy.clip(grid_x + 5, None, binned.shape[0] - 1)
     low_y, high_y = numpy.clip(grid_y - 5, 0, None), numpy.clip(grid_y + 5, None, binned.shape[1] - 1)
     free = (window[high_x + 1, high_y + 1] - window[low_x, high_y + 1] - window[high_x + 1, low_y] + window[low_x, low_y])
@@ -259,39 +349,64 @@ def main():
 
     # ------------------------------------------------------------ spare flops
     # A spare flop joins a clock net of the tree with at most seven sinks,
-    # so only groups with such a net close by get one. Flops go first where
-    # the 450 um rule needs them, then into the groups farthest from any
-    # flop, until every other group has one.
+    # under the register rule a leaf of the register tree, so only groups
+    # with such a net close by get one. Flops go first where the 450 um rule
+    # needs them, then into the groups farthest from any flop, until every
+    # other group has one.
     clock_pins = []
+    if args.clock_rule == "register":
+        outputs = {name: {pin for pin, direction in macro["pins"].items() if direction == "OUTPUT"}
+                   for name, macro in spare_distance.read_lef(args.lef).items()}
+        early = below_macro_gates(design, classes, outputs)
+        leaves = refused = 0
     for net, pins in design["nets"].items():
         pins = [pin for pin in pins if pin[0] in components]
         drivers = [pin for pin in pins if pin[0].startswith("clkbuf_") and pin[1] == "X"]
         if len(drivers) != 1 or len(pins) - 1 > 7:
             continue
+        if args.clock_rule == "register":
+            if net in early or not register_leaf(components, [pin for pin in pins if pin != drivers[0]]):
+                refused += 1
+                continue
+            leaves += 1
         for name, _ in pins:
             comp = components[name]
             width, height = sizes[comp["master"]]
             clock_pins.append((comp["x"] + width / 2, comp["y"] + height / 2))
-    clock_pins = numpy.array(clock_pins)
-    clock_distance = numpy.array([numpy.hypot(clock_pins[:, 0] - x, clock_pins[:, 1] - y).min() for x, y in points])
-    eligible = numpy.flatnonzero(clock_distance <= args.clock_um)
-    flop_groups = [int(eligible[k]) for k in greedy(points[eligible], bins_of(cells), flop_radius, [], "spare flop")]
-    needed_flops = len(flop_groups)
-    while len(flop_groups) < (len(points) + 1) // 2:
-        flop_points = points[flop_groups]
-        distance = numpy.min(numpy.hypot(points[:, None, 0] - flop_points[None, :, 0],
-                                         points[:, None, 1] - flop_points[None, :, 1]), axis=1)
-        distance[flop_groups] = -1
-        distance[clock_distance > args.clock_um] = -1
-        if distance.max() < 0:
-            break
-        flop_groups.append(int(numpy.argmax(distance)))
+    clock_pins = numpy.array(clock_pins).reshape(-1, 2)
+    if len(clock_pins):
+        clock_distance = numpy.array([numpy.hypot(clock_pins[:, 0] - x, clock_pins[:, 1] - y).min() for x, y in points])
+    else:
+        clock_distance = numpy.full(len(points), numpy.inf)
+    cell_bins = bins_of(cells)
+    group_area = sum(sizes[cell][0] * sizes[cell][1] for _, cell in GROUP_CELLS)
+    flop_area = sizes[FLOP_CELL][0] * sizes[FLOP_CELL][1]
+    room = args.count_rule == "room"
+    flop_groups, needed_flops, eligible = place_flops(points, clock_distance, args.clock_um, cell_bins, flop_radius,
+                                                      strict=not room)
+    wanted_groups, wanted_flops = len(points), len(flop_groups)
+
+    # ------------------------------------------------------------ room
+    # Under the room rule the groups are taken in the order of the plan,
+    # control groups first, as long as they and the flops that the flop
+    # rule gives them fit under the band's top less the margin.
+    limit = args.utilization_max
+    if room:
+        limit = args.utilization_max - args.room_margin
+        free_area = limit / 100 * core_area - cell_area - macro_area
+        count = len(points)
+        while count > 0 and count * group_area + len(flop_groups) * flop_area > free_area:
+            count -= 1
+            flop_groups, needed_flops, eligible = place_flops(points[:count], clock_distance[:count], args.clock_um,
+                                                              cell_bins, flop_radius, strict=False)
+        points = points[:count]
+        clock_distance = clock_distance[:count]
+        if count == 0:
+            flop_groups, needed_flops, eligible = [], 0, 0
 
     # ------------------------------------------------------------ numbering
     # Groups are numbered in bands of 200 um from the south, west to east.
     order = sorted(range(len(points)), key=lambda k: (int(points[k, 1] // 200), points[k, 0]))
-    group_area = sum(sizes[cell][0] * sizes[cell][1] for _, cell in GROUP_CELLS)
-    flop_area = sizes[FLOP_CELL][0] * sizes[FLOP_CELL][1]
     added = len(points) * group_area + len(flop_groups) * flop_area
     utilization = 100 * (cell_area + macro_area + added) / core_area
     # ------------------------------------------------------------ sites
@@ -314,26 +429,79 @@ def main():
         plan.write("# Spare groups and their cells' sites, written by eco/spare/spare_plan.py from %s\n"
                    % os.path.basename(args.def_file))
         plan.write("# group NAME X_UM Y_UM FLOP, then cell GROUP SUFFIX MASTER X_UM Y_UM ORIENT\n")
+        if room or args.clock_rule != "any":
+            plan.write("# count rule %s, clock rule %s, utilization at most %g%%\n"
+                       % (args.count_rule, args.clock_rule, limit))
         for number, k in enumerate(order, 1):
             plan.write("group g%02d %.2f %.2f %d\n" % (number, points[k, 0], points[k, 1], 1 if k in flop_groups else 0))
         for group, suffix, cell, x, y, orient in placements:
             plan.write("cell %s %s %s %.2f %.2f %s\n" % (group, suffix, cell, x, y, orient))
 
-    say(f"SPARE plan groups {len(points)}: {control_groups} for control flops within {control_radius:g} um, "
-        f"{cover_groups - control_groups} more for every cell within {cell_radius:g} um, "
-        f"{len(points) - cover_groups} more up to the planned count")
-    say(f"SPARE plan spare flops {len(flop_groups)}: {needed_flops} needed for every cell within {flop_radius:g} um, "
-        f"{len(eligible)} groups with a clock net of at most seven sinks within {args.clock_um:g} um")
+    clock_net = "register-tree leaf" if args.clock_rule == "register" else "clock net"
+    if not room:
+        say(f"SPARE plan groups {len(points)}: {control_groups} for control flops within {control_radius:g} um, "
+            f"{cover_groups - control_groups} more for every cell within {cell_radius:g} um, "
+            f"{len(points) - cover_groups} more up to the planned count")
+        say(f"SPARE plan spare flops {len(flop_groups)}: {needed_flops} needed for every cell within "
+            f"{flop_radius:g} um, {eligible} groups with a {clock_net} of at most seven sinks within "
+            f"{args.clock_um:g} um")
+    else:
+        wanted_area = wanted_groups * group_area + wanted_flops * flop_area
+        say(f"SPARE plan rules want {wanted_groups} groups ({control_groups} for control flops, "
+            f"{cover_groups - control_groups} for every cell, {wanted_groups - cover_groups} up to the planned count) "
+            f"and {wanted_flops} spare flops, {wanted_area:.0f} um2, utilization "
+            f"{100 * (cell_area + macro_area + wanted_area) / core_area:.2f}%")
+        count = len(points)
+        say(f"SPARE plan room {free_area:.0f} um2 under {limit:g}% (band top {args.utilization_max:g}% less "
+            f"{args.room_margin:g}%): {count} groups fit, {min(count, control_groups)} of {control_groups} control, "
+            f"{min(max(count - control_groups, 0), cover_groups - control_groups)} of "
+            f"{cover_groups - control_groups} cover, {max(count - cover_groups, 0)} of "
+            f"{wanted_groups - cover_groups} more")
+        say(f"SPARE plan spare flops {len(flop_groups)}: {needed_flops} for the cells within {flop_radius:g} um, "
+            f"{eligible} groups with a {clock_net} of at most seven sinks within {args.clock_um:g} um")
+    if args.clock_rule == "register":
+        say(f"SPARE plan clock rule register: {leaves} leaves of the register tree with at most seven sinks, "
+            f"{refused} other clock nets of at most seven sinks left out (a macro, clock gate or buffer among the "
+            f"sinks, or below a macro gate)")
+        unclocked = ["g%02d" % number for number, k in enumerate(order, 1) if clock_distance[k] > args.clock_um]
+        if unclocked:
+            say(f"SPARE plan groups with no register-tree leaf within {args.clock_um:g} um, so no flop: "
+                f"{' '.join(unclocked)}")
+        else:
+            say(f"SPARE plan every group has a register-tree leaf within {args.clock_um:g} um")
     say(f"SPARE plan group {len(GROUP_CELLS)} cells, {group_area:.1f} um2; flop {flop_area:.1f} um2")
     say(f"SPARE plan sites: every cell within {largest:.1f} um of its group's point")
     say(f"SPARE plan added {len(points) * len(GROUP_CELLS) + len(flop_groups)} cells, {added:.0f} um2, "
-        f"utilization {utilization:.2f}% (at most {args.utilization_max:g}%)")
+        f"utilization {utilization:.2f}% (at most {limit:g}%)")
+
+    # ------------------------------------------------------------ cover
+    # The room rule may leave the spread rule short, which is reported for
+    # each distance, never passed over.
+    short = []
+    if room:
+        group_points = points.reshape(-1, 2)
+        flop_points = points[flop_groups].reshape(-1, 2)
+        for label, demand, rule_um, radius, targets in (
+                ("control flops", controls, args.control_um, control_radius, group_points),
+                ("cells", cells, args.cell_um, cell_radius, group_points),
+                ("cells to a spare flop", cells, args.flop_um, flop_radius, flop_points)):
+            far, worst = cover(demand.reshape(-1, 2), targets, radius)
+            verdict = "met" if far == 0 else f"not met, {far} beyond {radius:g} um"
+            nearest = f"worst {worst:.1f} um from a point" if len(targets) else "no point"
+            say(f"SPARE plan cover {label} {rule_um:g} um: {verdict}, {len(demand)} in all, {nearest}")
+            if far:
+                short.append(f"{label} {rule_um:g} um not met ({far} of {len(demand)})")
+        if len(points) < control_groups:
+            short.insert(0, f"only {len(points)} of the {control_groups} control groups fit")
+        for reason in short:
+            say(f"SPARE PLAN SHORT: {reason}")
     with open(args.report, "w") as report:
         report.write("\n".join(lines) + "\n")
-    if utilization > args.utilization_max:
-        print(f"SPARE PLAN FAIL: utilization {utilization:.2f}% over {args.utilization_max:g}%")
+    if utilization > limit:
+        print(f"SPARE PLAN FAIL: utilization {utilization:.2f}% over {limit:g}%")
         return 1
-    print("SPARE PLAN PASS")
+    if not short:
+        print("SPARE PLAN PASS")
     return 0
 
 
