@@ -214,9 +214,9 @@ include grade133/grade133.mk
 # ---------------------------------------------------------------- CI
 # Every step runs even when one before it fails, and the closing line counts
 # them.
-CI_STEPS = ci-model ci-units ci-function ci-eco1 ci-spare ci-flow ci-measure
+CI_STEPS = ci-model ci-units ci-function ci-eco1 ci-spare ci-grade133 ci-flow ci-measure
 
-.PHONY: ci ci-model ci-units ci-function ci-eco1 ci-spare ci-measure
+.PHONY: ci ci-model ci-units ci-function ci-eco1 ci-spare ci-grade133 ci-measure
 
 ci:
 	@passed=0; failed=0; \
@@ -244,6 +244,8 @@ ci-eco1: eco1-ci
 ci-spare: test-spare test-eq-netlist $(ECO1_SRC)/design.json
 	signoff run $(SPARE_CONFIG) --only lock,design --out $(BUILD)/signoff/ci-spare
 	signoff run $(ECO1_METAL_CONFIG) --only lock,design --out $(BUILD)/signoff/ci-eco1-metal
+
+ci-grade133: grade133-ci
 
 ci-measure: test-measure measure-xcheck measure-bist measure-scan
 

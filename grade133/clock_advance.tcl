@@ -81,11 +81,18 @@ foreach gate $macro_gates {
     set reference [mean_arrival $registers]
     set before [expr {$reference - [max_arrival $clock_pins]}]
 
-    # The gate drives the macro's clock pins itself. The tree builder's
-    # buffers after it only balanced the macro with its registers.
+    # One buffer after the gate drives the macro's clock pins, because the
+    # gate alone gives them up to 1.8 ns of slew. The tree builder's other
+    # buffers there only balanced the macro with its registers.
     set gate_out [get_nets -of_objects [get_pins $gate_name/GCLK]]
+    set drive_net $gate_out
+    set first [lindex [net_loads $gate_out] 0]
+    if {[llength [net_loads $gate_out]] == 1 && [is_buffer [get_cells -of_objects $first]]} {
+        set drive_net [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $first] \
+            -filter "direction == output"]]
+    }
     set removed 0
-    set pending [net_loads $gate_out]
+    set pending [net_loads $drive_net]
     set buffers {}
     while {[llength $pending] > 0} {
         set pin [lindex $pending 0]
@@ -99,9 +106,9 @@ foreach gate $macro_gates {
     }
     foreach pin $clock_pins {
         set net [get_nets -of_objects $pin]
-        if {[get_full_name $net] ne [get_full_name $gate_out]} {
+        if {[get_full_name $net] ne [get_full_name $drive_net]} {
             disconnect_pin $net $pin
-            connect_pin $gate_out $pin
+            connect_pin $drive_net $pin
         }
     }
     foreach inst $buffers {

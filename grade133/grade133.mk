@@ -6,7 +6,7 @@ G133_DIR            = $(BUILD)/grade133
 G133_SRC            = $(G133_DIR)/src
 G133_SDC_DIR        = sdc/grade133
 G133_CONFIG         = signoff/flcs_133.toml
-G133_PATCHES        = eco/eco1/rtl.patch eco/eco1/tb.patch grade133/design.patch $(wildcard grade133/tb.patch)
+G133_PATCHES        = eco/eco1/rtl.patch eco/eco1/tb.patch grade133/design.patch grade133/tb.patch
 G133_FLOW           = $(G133_DIR)/flow
 G133_SPARE_FLOW     = $(G133_DIR)/spare/flow
 
@@ -19,9 +19,20 @@ G133_CORE_SIZE      = 2380.32 1984.50
 G133_MAKE           = $(MAKE) --no-print-directory BUILD=$(G133_DIR) DESIGN_JSON=$(G133_SRC)/design.json \
                       SDC_DIR=$(G133_SDC_DIR) SDC_FUNC=$(G133_SDC_DIR)/flcs_func.sdc \
                       SIGNOFF_CONFIG=$(G133_CONFIG) CORE_SIZE="$(G133_CORE_SIZE)" \
-                      CTS_HOOK=grade133/clock_advance.tcl
+                      CTS_HOOK=grade133/clock_advance.tcl \
+                      SPARE_PLAN_OPTIONS="$(G133_SPARE_PLAN)" SPARE_CLOCK_RULE=register \
+                      SPARE_CLOCK_REACH=$(G133_SPARE_REACH)
 
-.PHONY: grade133-source grade133-synth grade133-layout grade133-timing
+# Spare groups go in last, as many as the room under the band's top leaves,
+# control-logic groups first, and spare flops hang on register leaves alone,
+# never on a net of a macro's early branch. Near the pads and the macros
+# the nearest such leaf can lie beyond the release's 100 um, so a spare
+# flop may reach 200 um for it.
+G133_SPARE_REACH    = 200
+G133_SPARE_PLAN     = --count-rule room --clock-rule register --clock-um $(G133_SPARE_REACH)
+
+.PHONY: grade133-source grade133-synth grade133-layout grade133-timing grade133-spare grade133-gds \
+        grade133-distance grade133-list grade133-outline
 
 # ---------------------------------------------------------------- sources
 grade133-source: $(G133_SRC)/design.json
@@ -43,4 +54,35 @@ grade133-layout: $(G133_SRC)/design.json
 grade133-timing: grade133-layout
 	$(G133_MAKE) timing-final
 
+# ---------------------------------------------------------------- spares and GDS
+# The spare stage is the release's placement ECO, run on the grade's routed
+# database; its GDS draws front-end fill around outlines alone, so that a
+# later metal-only fix keeps the base masks.
+grade133-spare: grade133-layout
+	$(G133_MAKE) $(G133_SPARE_FLOW)/final.odb
+
+grade133-gds: grade133-spare
+	$(G133_MAKE) $(G133_SPARE_FLOW)/final.gds
+
+grade133-distance: grade133-spare
+	$(G133_MAKE) spare-distance
+
+grade133-list: grade133-spare
+	$(G133_MAKE) spare-list
+
+grade133-outline: grade133-spare
+	$(G133_MAKE) spare-outline
+
 include grade133/clock.mk
+include grade133/bench.mk
+include grade133/area.mk
+
+# ---------------------------------------------------------------- CI
+# The grade's own checks on small inputs, bad ones among them, the case
+# generator against the committed cases, and sign-off's lock and design
+# checks of the grade's copy.
+.PHONY: grade133-ci
+
+grade133-ci: $(G133_SRC)/design.json test-bench-cases test-clock-arrivals test-area-stages
+	tests/unit/grade133/run.sh
+	signoff run $(G133_CONFIG) --only lock,design --out $(BUILD)/signoff/ci-grade133
