@@ -8,7 +8,15 @@ module bist_tb;
 
   import flcs_tb_pkg::*;
 
-  localparam real CORE_PERIOD_NS = 8.333;
+  // The core clock's period, 8.333 ns unless +period_ns gives another
+  function automatic real plusarg_period(input real fallback);
+    real value;
+    value = fallback;
+    void'($value$plusargs("period_ns=%f", value));
+    return value;
+  endfunction
+
+  real            core_period_ns = plusarg_period(8.333);
   localparam real FE_PERIOD_NS   = 20.0;
   localparam real BIST_LIMIT_NS  = 3000000.0;
 
@@ -24,7 +32,7 @@ module bist_tb;
   wire        irq;
   wire  [2:0] status;
 
-  always #(CORE_PERIOD_NS / 2.0) clk_core = ~clk_core;
+  always #(core_period_ns / 2.0) clk_core = ~clk_core;
 
   initial begin
     #5.3;
@@ -163,7 +171,7 @@ module bist_tb;
         fail($sformatf("status[2] (bist_fail) is %b", status[2]));
       if (failures == 0)
         $display("MEASURE bist PASS: 9 macros pass in %0d cycles, BIST_RESULT 0x%08h, status %b",
-                 int'((done_ns - start_ns) / CORE_PERIOD_NS), result, status);
+                 int'((done_ns - start_ns) / core_period_ns), result, status);
       else
         $display("MEASURE bist FAIL: failing macros:%s, %0d check failures", failing == "" ? " none" : failing,
                  failures);
@@ -183,7 +191,7 @@ module bist_tb;
         fail($sformatf("status[2] (bist_fail) is %b", status[2]));
       if (failures == 0)
         $display("MEASURE bist_fault PASS: %s, BIST names %s alone in %0d cycles, BIST_RESULT 0x%08h, status %b",
-                 fault, stuck_macro, int'((done_ns - start_ns) / CORE_PERIOD_NS), result, status);
+                 fault, stuck_macro, int'((done_ns - start_ns) / core_period_ns), result, status);
       else
         $display("MEASURE bist_fault FAIL: %s, failing macros:%s, %0d check failures", fault,
                  failing == "" ? " none" : failing, failures);

@@ -6,13 +6,21 @@
 
 module capture_tb;
 
+  // The core clock's period, 8.333 ns unless +period_ns gives another
+  function automatic real plusarg_period(input real fallback);
+    real value;
+    value = fallback;
+    void'($value$plusargs("period_ns=%f", value));
+    return value;
+  endfunction
+
   localparam int  CHAINS        = 4;
   localparam int  OUTPUTS       = 9;
   localparam real TESTER_CYCLE  = 40.0;
   localparam real PULSE_WIDTH   = 20.0;
   localparam real INPUT_OFFSET  = 5.0;
   localparam real STROBE        = 30.0;
-  localparam real LAUNCH_PERIOD = 8.333;
+  real           launch_period = plusarg_period(8.333);
 
   logic              clk_core  = 1'b0;
   logic              rst_n     = 1'b0;
@@ -147,13 +155,13 @@ module capture_tb;
     join_none
     in_capture = 1'b1;
     clk_core = 1'b1;
-    #(LAUNCH_PERIOD / 2.0);
+    #(launch_period / 2.0);
     clk_core = 1'b0;
-    #(LAUNCH_PERIOD / 2.0);
+    #(launch_period / 2.0);
     clk_core = 1'b1;
-    #(LAUNCH_PERIOD / 2.0);
+    #(launch_period / 2.0);
     clk_core = 1'b0;
-    #(TESTER_CYCLE - 1.5 * LAUNCH_PERIOD);
+    #(TESTER_CYCLE - 1.5 * launch_period);
     in_capture = 1'b0;
   endtask
 
@@ -204,7 +212,7 @@ module capture_tb;
       $finish;
     end
     $display("capture procedure: %.1f ns tester cycle, launch at 0, capture at %.3f ns, strobe at %.3f ns",
-             TESTER_CYCLE, LAUNCH_PERIOD, strobe_ns);
+             TESTER_CYCLE, launch_period, strobe_ns);
 
     for (int i = 0; i < OUTPUTS; i++)
       settle[i] = 0.0;

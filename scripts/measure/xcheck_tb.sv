@@ -8,7 +8,15 @@ module xcheck_tb;
 
   import flcs_tb_pkg::*;
 
-  localparam real CORE_PERIOD_NS = 8.333;
+  // The core clock's period, 8.333 ns unless +period_ns gives another
+  function automatic real plusarg_period(input real fallback);
+    real value;
+    value = fallback;
+    void'($value$plusargs("period_ns=%f", value));
+    return value;
+  endfunction
+
+  real            core_period_ns = plusarg_period(8.333);
   localparam real FE_PERIOD_NS   = 20.0;
   localparam int  WATCH_CYCLES   = 1200;
 
@@ -25,7 +33,7 @@ module xcheck_tb;
   wire        irq;
   wire  [2:0] status;
 
-  always #(CORE_PERIOD_NS / 2.0) clk_core = ~clk_core;
+  always #(core_period_ns / 2.0) clk_core = ~clk_core;
 
   initial begin
     #3.1;
