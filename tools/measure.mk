@@ -97,12 +97,17 @@ VERDICT             = $(MEASURE_PY)/verdict.py
 GATING              = $(MEASURE_PY)/gated_flops.py --liberty $(MEASURE_LIBERTY)
 EDIT                = $(MEASURE_PY)/netlist_edit.py --liberty $(MEASURE_LIBERTY)
 
-xcheck_sim = $(MEASURE_SIM) --top xcheck_tb $(CELL_MODELS) $(SRAM_MODELS) $(SPI_HOST) $(MEASURE_SCRIPTS)/xcheck_tb.sv $(1)
-bist_sim   = $(MEASURE_SIM) --top bist_tb $(CELL_MODELS) $(2) $(SPI_HOST) $(MEASURE_SCRIPTS)/bist_tb.sv $(1)
+# The core clock runs at the design's own period in every run.
+MEASURE_PERIOD_NS  := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
+PERIOD_ARG          = +period_ns=$(MEASURE_PERIOD_NS)
+
+xcheck_sim = $(MEASURE_SIM) --top xcheck_tb $(CELL_MODELS) $(SRAM_MODELS) $(SPI_HOST) $(MEASURE_SCRIPTS)/xcheck_tb.sv $(1) \
+             $(PERIOD_ARG)
+bist_sim   = $(MEASURE_SIM) --top bist_tb $(CELL_MODELS) $(2) $(SPI_HOST) $(MEASURE_SCRIPTS)/bist_tb.sv $(1) $(PERIOD_ARG)
 scan_sim   = $(MEASURE_SIM) --top scan_tb $(CELL_MODELS) $(SRAM_MODELS) $(MEASURE_SCRIPTS)/scan_tb.sv -f $(2) $(1)
-bench_sim  = $(MEASURE_SIM) --top flcs_tb -I. $(CELL_MODELS) $(SRAM_MODELS) $(BENCH_FILES) +test=$(2) $(1)
+bench_sim  = $(MEASURE_SIM) --top flcs_tb -I. $(CELL_MODELS) $(SRAM_MODELS) $(BENCH_FILES) +test=$(2) $(1) $(PERIOD_ARG)
 capture_sim = $(TIMED_SIM) --top capture_tb $(CELL_MODELS) $(SRAM_MODELS) $(MEASURE_SCRIPTS)/capture_tb.sv \
-             -f $(2) $(1) -sdf $(CAPTURE_DELAYS_$(3)):capture_tb.dut=$(4)
+             -f $(2) $(1) -sdf $(CAPTURE_DELAYS_$(3)):capture_tb.dut=$(4) $(PERIOD_ARG)
 capture_run = $(VERDICT) --name capture --label "$(FINAL_STAGE) $(1), $(CAPTURE_CLOCK) clock" \
              --log $(MEASURE_DIR)/capture/$(FINAL_STAGE)_$(1).log -- \
              $(call capture_sim,$(FINAL_NETLIST),$(MEASURE_DIR)/capture/chains.f,$(1),$(FINAL_DIR)/$(FINAL_STAGE)_$(1).sdf) \
