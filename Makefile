@@ -262,11 +262,11 @@ units:
 	$(MAKE) --no-print-directory -C tests/unit/mbist
 
 # ---------------------------------------------------------------- sign-off
-# Release 1.3: the spare base on release 1.1's routed database, then ECO 1 in
-# metal on its spares. Each level is signed off whole, one after the other,
-# and the project's own checks run on the metal ECO's layout, which is the
-# one handed on. Releases 1.2 (signoff-1.2) and 1.1 (signoff-1.1) keep
-# targets of their own.
+# Release 1.4: the speed grade at 133 MHz, a new layout of ECO 1's copy on
+# release 1.1's outline, signed off whole, with the project's own checks on
+# its sign-off layout. Release 1.1's routed database is built too, since the
+# grade's frozen check compares against it. Releases 1.3 (signoff-1.3), 1.2
+# (signoff-1.2) and 1.1 (signoff-1.1) keep targets of their own.
 #
 # Every step runs even when one before it fails, each into its own log, and
 # one line per step gives the outcome. A step is written STEP:NEEDS, and is
@@ -277,6 +277,10 @@ units:
 SIGNOFF_OPTIONS    ?=
 SIGNOFF_LOGS        = $(BUILD)/signoff-steps
 
+SIGNOFF_1_4_STEPS   = release-1.4: grade133-signoff-run:release-1.4 grade133-measure:release-1.4 \
+                      grade133-ir-maps:release-1.4 grade133-outline:release-1.4 grade133-distance:release-1.4 \
+                      grade133-clock:release-1.4 grade133-equiv:release-1.4 grade133-area:release-1.4 \
+                      grade133-list:release-1.4
 SIGNOFF_1_3_STEPS   = release-1.3: spare-signoff-run:release-1.3 eco1-metal-signoff-run:release-1.3 \
                       eco1-metal-measure:release-1.3 eco1-metal-ir-maps:release-1.3 eco1-metal-outline:release-1.3 \
                       eco1-metal-distance:release-1.3 eco1-metal-mask:release-1.3 eco1-metal-equiv:release-1.3 \
@@ -307,7 +311,8 @@ define run_steps
 	test $$failed -eq 0
 endef
 
-.PHONY: signoff signoff-1.2 signoff-1.1 signoff-run release-1.3 views views-1.1
+.PHONY: signoff signoff-133 signoff-1.3 signoff-1.2 signoff-1.1 signoff-run release-1.4 release-1.3 views \
+        views-1.3 views-1.1
 
 # The spare base's GDS merge and the metal ECO's routing and merge overlap,
 # since the ECO starts from the base's database, not from its GDS.
@@ -315,7 +320,17 @@ release-1.3:
 	$(MAKE) --no-print-directory -j 2 $(SPARE_FLOW)/final.gds $(ECO1_METAL_FLOW)/final.gds
 	$(MAKE) --no-print-directory spare eco1-metal
 
-signoff:
+# The grade's GDS merge runs beside release 1.1's layout, which the frozen
+# check needs, and the release's spare base, whose area the grade's record
+# compares.
+release-1.4:
+	$(MAKE) --no-print-directory -j 2 grade133-gds $(SPARE_FLOW)/7_final.odb
+	$(MAKE) --no-print-directory $(FLOW_DIR)/final.odb grade133-final-timing
+
+signoff signoff-133:
+	$(call run_steps,$(SIGNOFF_1_4_STEPS))
+
+signoff-1.3:
 	$(call run_steps,$(SIGNOFF_1_3_STEPS))
 
 signoff-1.2:
@@ -324,8 +339,11 @@ signoff-1.2:
 signoff-1.1:
 	$(call run_steps,$(SIGNOFF_1_1_STEPS))
 
-# Hand-off views of release 1.3, and of release 1.1 (eco1-views gives 1.2's).
-views: eco1-metal-views
+# Hand-off views of release 1.4, of release 1.3 and of release 1.1
+# (eco1-views gives 1.2's).
+views: grade133-views
+
+views-1.3: eco1-metal-views
 
 views-1.1: flow-views
 

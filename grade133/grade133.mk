@@ -31,8 +31,21 @@ G133_MAKE           = $(MAKE) --no-print-directory BUILD=$(G133_DIR) DESIGN_JSON
 G133_SPARE_REACH    = 200
 G133_SPARE_PLAN     = --count-rule room --clock-rule register --clock-um $(G133_SPARE_REACH)
 
+# A make of the spare level's folder, the grade's sign-off layout, for the
+# checks and views that take a flow folder. It takes the databases and the
+# grade's synthesis as they are.
+G133_FINAL_MAKE     = $(MAKE) --no-print-directory BUILD=$(G133_DIR)/spare DESIGN_JSON=$(G133_SRC)/design.json \
+                      SYNTH_DIR=$(abspath $(G133_DIR)/synth) SDC_DIR=$(G133_SDC_DIR) \
+                      SDC_FUNC=$(G133_SDC_DIR)/flcs_func.sdc SIGNOFF_CONFIG=$(G133_CONFIG) \
+                      -o $(abspath $(G133_DIR)/synth)/$(TOP).v -o $(G133_SPARE_FLOW)/7_final.odb \
+                      -o $(G133_SPARE_FLOW)/final.odb -o $(G133_SPARE_FLOW)/final.gds
+G133_RECORDS        = POWER_TABLE=doc/grade133_power_table.inc IR_TABLE=doc/grade133_ir_table.inc \
+                      IR_PICTURES=runs/grade133
+
 .PHONY: grade133-source grade133-synth grade133-layout grade133-timing grade133-spare grade133-gds \
-        grade133-distance grade133-list grade133-outline
+        grade133-distance grade133-list grade133-outline grade133-final-timing grade133-measure \
+        grade133-ir-maps grade133-equiv grade133-views grade133-signoff-run grade133-drc-extra \
+        grade133-picture
 
 # ---------------------------------------------------------------- sources
 grade133-source: $(G133_SRC)/design.json
@@ -72,6 +85,37 @@ grade133-list: grade133-spare
 
 grade133-outline: grade133-spare
 	$(G133_MAKE) spare-outline
+
+# ---------------------------------------------------------------- checks of the sign-off layout
+grade133-final-timing: grade133-spare
+	$(G133_FINAL_MAKE) timing-final
+
+grade133-measure: grade133-spare
+	$(G133_FINAL_MAKE) $(G133_RECORDS) measure
+
+grade133-ir-maps: grade133-spare
+	mkdir -p runs/grade133
+	$(G133_FINAL_MAKE) $(G133_RECORDS) ir-maps
+
+grade133-equiv: grade133-spare
+	$(G133_FINAL_MAKE) equiv-final
+
+grade133-views: grade133-gds
+	$(G133_FINAL_MAKE) FLOW_DIR=$(abspath $(G133_SPARE_FLOW)) flow-views
+
+grade133-signoff-run: grade133-gds
+	signoff run $(G133_CONFIG) $(SIGNOFF_OPTIONS)
+
+# The kit's whole DRC deck with its extra rules, outside make signoff.
+grade133-drc-extra: grade133-gds
+	$(G133_FINAL_MAKE) drc-extra
+
+# The README picture of release 1.4: the overview with the spares marked.
+grade133-picture: grade133-spare
+	mkdir -p runs/grade133
+	env FLOW_DIR=$(G133_SPARE_FLOW) PICTURE_STAGE=final PICTURE_VIEW=spares PICTURE_FILE=runs/grade133/overview.png \
+	    $(PICTURE_RUN) flow/picture.tcl > $(G133_SPARE_FLOW)/picture.log 2>&1 || \
+	    (tail -5 $(G133_SPARE_FLOW)/picture.log; exit 1)
 
 include grade133/clock.mk
 include grade133/bench.mk
