@@ -293,3 +293,52 @@ Each also carries its reason as a comment in its constraint file.
    max delay 8.0 and no hold       func, mbist    asynchronous clocks
    between clock pairs                            (section 4)
    ==============================  =============  ============================
+
+6 Speed grade at 133 MHz
+========================
+
+The speed grade (level ``flcs_133``) has constraints of its own under
+``sdc/grade133``, with the same file names, clocks, ports and exceptions as
+the release's, and the differences given in the following table. The
+release's files stay as they are.
+
+.. table:: Constraints of the speed grade against the release
+
+   ==========================  ==================  ==================  =========================
+   Item                        Release             Speed grade         Modes
+   ==========================  ==================  ==================  =========================
+   ``clk_core`` period         8.333 ns            7.5 ns              ``func``, ``capture``,
+                                                                       ``mbist``
+   ``clk_core`` period         40.0 ns             40.0 ns             ``shift``
+   tester input delay          0.416 to 2.084 ns   0.375 to 1.875 ns   ``capture``
+   crossing bounds             8.0 ns              7.0 ns              ``func``, ``mbist``
+   ``rst_n`` bound             8.0 ns              7.0 ns              all
+   SPI gate enables            timed               false               ``capture``
+   ==========================  ==================  ==================  =========================
+
+Every crossing and ``rst_n`` bound is 7.0 ns, under the grade's core period,
+and the grade's limits cap every maximum delay at that value. The read
+pointer of the intake FIFO steps every 7.5 ns in Gray code, so a bound above
+the period would let a bit of one step arrive after a bit of the next, and
+the ``fe_clk`` synchronizer could then take a code far from both. The bounds
+from ``fe_clk`` and ``spi_sck`` at 7.0 ns also make the functional closure
+serve ``capture``, where those domains run on ``clk_core`` and every
+crossing becomes a single-cycle path of 7.5 ns. The scan modes' ``rst_n``
+reach took 7.92 ns on release 1.1's layout against its 8.0 ns bound, so the
+grade's reset tree is repaired against 7.0 ns.
+
+In ``capture`` the SPI's falling-edge flops give half-period paths of
+3.75 ns. Those into the request and write-data gates
+(``u_core/u_spi/u_request_icg`` and ``u_core/u_spi/u_wdata_icg``) are false
+paths in that mode alone. Both gates take ``test_mode`` as their test
+enable, which is held at 1 there, so the latch of each gate takes a 1 and
+its output follows ``spi_sck`` whatever its enable does. The bench
+``tests/unit/grade133/run.sh`` asserts this on the RTL with the kit's cell
+model: with ``test_mode`` at 1 both gated clocks equal ``spi_sck`` over
+1,308 edges while the enables change 40 times, and with ``test_mode`` at 0
+the same check fails. The other half-period paths of the SPI (into the
+request registers and the shift register) stay timed in ``capture``.
+
+Clocks are propagated, and no latency is set. The macros' clock pins get
+their edge about 0.8 ns before their read-data registers from the clock
+tree itself (plan document, section 12.2).

@@ -15,7 +15,8 @@ for faults in ordinary operation, at limits, on errors and at mode changes.
 Later architecture changes were reviewed the same way, and faults found
 after release are listed as EC rows with the ECO that fixes them. The CG
 rows are the project's own review of the changed clock structure, and RV-5
-to RV-7 the review of the spare cells and ECO 1 in metal. Each
+to RV-7 the review of the spare cells and ECO 1 in metal. SG-1 to SG-5
+are the review of the speed grade at 133 MHz. Each
 finding is listed in the following table with its severity, the fix and the
 test or run that covers it. Testbench runs are named by their ``+test``
 argument.
@@ -180,6 +181,31 @@ argument.
      - medium
      - Spare flops are the design's scan flop, clocked at insertion from a nearby clock-tree net with at most seven sinks, with data, scan and reset inputs tied low, listed as added sinks of the clock tree with the reason, and counted apart by the gating and scan scripts.
      - the scan shift and gated-flop measurements on the spare base, the clock tree's fanout in sign-off's electrical check, the frozen clock tree check of flcs_spare
+   * - SG-1
+     - The core of 2380.32 x 1984.50 um allows 1,543,639 um2 of standard cells under the band's top of 53.5%, and release 1.3's spare base leaves 724 um2 of that. A tighter synthesis and a repair of 0.833 ns on every path add area.
+     - high
+     - The grade keeps the outline and band. The macro clock advance takes most hold cells off the macro inputs, the cell area is counted at every stage, and the spares go in last, control-logic groups first, as many as the room leaves.
+     - make check-outline on the grade's routed layout, the area by stage and the hold cells against release 1.1's (make grade133-area), the spare plan's report of the room and covers
+   * - SG-2
+     - In capture the fe_clk and spi_sck domains run on clk_core, so their paths and every crossing become single-cycle paths of 7.5 ns, and the SPI's falling-edge flops give half-period paths of 3.75 ns.
+     - high
+     - func and capture are repaired from the clock tree on, the crossing bounds are 7.0 ns so that the functional closure serves capture, and the half-period paths into the SPI gates' enables, which test_mode makes irrelevant in capture, are false there by a testbench assertion.
+     - sign-off slack of capture at every corner, with the worst half-period and cross-domain paths in the grade's record; the SPI gate bench (tests/unit/grade133/run.sh), which fails with the gates' enables in force
+   * - SG-3
+     - A copy of the release's constraints keeps 8.0 ns bounds, above the grade's 7.5 ns period, while the read pointer steps every 7.5 ns, so a Gray bit of one step can arrive after a bit of the next.
+     - medium
+     - Every crossing and rst_n bound of the grade is 7.0 ns, its limits cap every maximum delay there, and its reset tree is repaired against 7.0 ns.
+     - sign-off's sdc and slack checks of flcs_133 (the longest set_max_delay, every crossing in func and mbist), and the scan modes' rst_n paths in the grade's record
+   * - SG-4
+     - With the 5% late derate the 2P macro's clock-to-output of 6.86 ns becomes 7.21 ns, so an advance of 0.5 ns leaves about +0.2 ns on the read of hist1, and a split high in the tree loses more to the derate on the parted clock paths.
+     - medium
+     - The macro's clock gate is fed from higher up its branch, below any clock gate of the tree and as low as gives the advance, until the macro sees the edge 0.75 ns or more before its read-data registers at the slow corner after derating.
+     - the clock script (make grade133-clock) at both corners, which fails outside 0.6 to 1.0 ns at the slow corner and on releases 1.1 and 1.3; sign-off slack of the read paths and the macro enables
+   * - SG-5
+     - The spare insertion takes the nearest clock net with at most seven sinks, and the macro branches are such nets at the macros' pin edges, so a spare flop could be clocked 0.8 ns early.
+     - medium
+     - Spare flops of the grade join register-tree leaves alone, nets whose every sink is a flop's clock pin and which lie below no macro gate, within 200 um.
+     - the clock script's list of each spare flop's arrival against the registers within 100 um, which fails outside 0.4 ns; the spare plan's test with a macro-gate case (make test-spare)
 
 2 Status
 ========

@@ -630,3 +630,84 @@ the routed layout it moves cells off filler sites that it does not count as
 free: it scattered a group in the densest register logic by up to 104 um,
 while the router took the planned sites with as many neighbouring nets
 rerouted (303, against 305 after the legaliser).
+
+12 Speed grade at 133 MHz
+=========================
+
+The speed grade (level ``flcs_133``) runs ``clk_core`` at 7.5 ns at the slow
+corner in the functional, BIST and capture modes, so that a 64-cycle bin
+lasts 480 ns. It is the same chip in the same package as release 1.1: the
+function of release 1.2 (release 1.1's RTL with ECO 1), the same pads, pad
+order, outline, macros and floorplan, and the same front-end, SPI and
+tester timing. ``shift`` stays at 25 MHz. It is a new layout, from
+synthesis at 7.5 ns on, with its own clock tree, routing and spare groups.
+
+12.1 Source and constraints
+---------------------------
+
+``make grade133-source`` writes the grade's copy under the build folder:
+release 1.1's RTL and bench with ECO 1's two patches, ``grade133/design.patch``,
+which sets ``clk_core`` to 7.5 ns and points the bench and the flow at the
+grade's cases and constraints, and ``grade133/tb.patch``, which changes the
+bin length alone. The grade's bins are 24 ``fe_clk`` cycles with one of 23
+in every 16, so that any 64 bins average 63.8 core cycles. The release's
+case generator writes those cases (``tests/cases/bench_133``) with
+``--bins 23,24x15``, and with no option it still writes the release's cases
+byte for byte.
+
+The constraints of the four modes are in ``sdc/grade133``. Every crossing
+and ``rst_n`` bound is 7.0 ns, under the core period, for the reasons given
+in the constraints document, section 6. In ``capture`` the SPI's request and
+write-data gates take ``test_mode`` as their test enable, so they pass every
+edge and their enables are false paths there; the half-period path from the
+bit counter to those enables stays timed in the functional and BIST modes.
+
+12.2 Macro clock advance
+------------------------
+
+The binding paths are the reads of the macros into the registers at their
+pins. The 2P macro's clock-to-output of 6.86 ns at the slow corner becomes
+7.21 ns with the 5% late derate, and with the flop's setup and 250 ps of
+uncertainty the read does not fit 7.5 ns with the edge at a macro and its
+registers together. The macros' inputs have setup time to spare, so the
+tree delivers the edge to each macro's clock pin about 0.8 ns before its
+read-data registers.
+
+The advance is built in the clock tree stage by ``grade133/clock_advance.tcl``,
+once the tree builder has finished and before any repair. Each macro has a
+clock gate of its own (``u_macro_gate``) on the branch of the core clock
+that the wrapper's registers share. The tree builder puts two buffers after
+that gate to balance the macro with its registers; the first is kept, since
+the gate alone gave the macro pins up to 1.8 ns of slew, and the one below
+it goes. The gate's clock input is then moved up its branch one buffer at a
+time, never past a clock gate and never onto a net of eight loads, until the
+read-data registers' mean arrival lies 0.75 ns or more after the macro's,
+with propagated clocks and derates at the slow corner. The parting point is
+the lowest buffer that gives the advance, so the common path keeps its
+pessimism credit. No latency is set in the constraints.
+
+The clock script (``make grade133-clock``) reports, for every macro clock
+pin, the derated arrival against the macro's launch and capture registers
+at both corners, and fails outside an advance of 0.6 to 1.0 ns at the slow
+corner, or without a positive advance at the fast one.
+
+12.3 Area and spares
+--------------------
+
+The core is release 1.1's 2380.32 x 1984.50 um (``CORE_SIZE``), and the
+grade's standard cells must stay within the band of 53.0 +- 0.5%. Release
+1.1 placed 1,711 delay cells, and 1,545 of its 3,126 hold repair cells lie
+on paths into the macros. The advance gives the macro inputs hold at both
+corners, so the grade needs far fewer, and its cells take less area than
+release 1.1's before the spares go in.
+
+The spare groups of section 11 are placed last, by the same placement ECO on
+the grade's routed database, with two changes. Their count is set by the
+room under the band's top less 0.02%, in the plan's order (control-flop
+groups, then coverage groups, then groups up to the planned count), and the
+plan reports any cover that the room leaves unmet. Spare flops take their
+clock from register-tree leaves alone, nets of at most seven sinks whose
+every sink is a flop's clock pin and which lie below no macro gate, because
+a net of a macro's branch is early by the advance. Near the pads and the
+macros the nearest such leaf can lie beyond the release's 100 um, so a
+spare flop of the grade reaches up to 200 um for its leaf.
