@@ -621,3 +621,56 @@ checked against the final database of B8 and the interface specification at
 commit 2e78f8a, and their routing-dependent figures were taken again from
 the release run on B9. Section 8 was written from the hand-off views that ``make
 views`` made at commit 4929716.
+
+10 Speed grade at 133 MHz
+=========================
+
+Release 1.4 is the speed grade of level ``flcs_133``, layout B13: the same
+chip in the same package, with the function of release 1.2, and the core
+clock at 7.5 ns at the slow corner in the functional and BIST modes and in
+scan capture. Scan shift stays at 40 ns. For the integrator the following
+holds.
+
+.. table:: Speed grade against release 1.1
+
+   ========================  =============================================
+   Item                      Speed grade
+   ========================  =============================================
+   pins, pad order, pad      unchanged; sign-off's frozen check holds them
+   cells, outline            against release 1.1's sign-off database
+   LEF abstract              byte for byte release 1.1's
+   ``clk_core`` period       7.5 ns (``func``, ``capture``, ``mbist``),
+                             40 ns (``shift``)
+   front end, SPI, tester    release 1.1's budgets
+   timing
+   SDC files                 the grade's, with every crossing and ``rst_n``
+                             bound at 7.0 ns and the SPI gates' enables
+                             false in ``capture`` (constraints document,
+                             section 6)
+   Liberty, netlists, SPEF,  the grade's own, from B13
+   GDS
+   spare cells               47 groups and 24 spare flops, listed in
+                             ``doc/grade133_spare_list.csv``
+   ========================  =============================================
+
+``make views`` writes the grade's views to ``build/grade133/spare/views``
+(``make views-1.3`` and ``make views-1.1`` write those of the earlier
+releases). In the grade's Liberty models the ``min_clock_tree_path`` of
+``clk_core`` is 2.03 ns at the slow corner, 0.64 ns below release 1.1's,
+because each SRAM macro gets its clock edge about 0.8 ns before the
+registers around it (plan document, section 12.2). The
+``max_clock_tree_path`` is within 15 ps of release 1.1's, and
+``scripts/check_views.py`` passed the twelve views.
+
+Every spare flop of the grade hangs on a register-tree leaf and gets its
+edge within 0.35 ns of the registers within 100 um of it, so no spare flop
+carries the macros' early clock. A later ECO must time a path into or out
+of a macro with that advance: a macro's inputs have 0.8 ns less setup and
+about 0.35 ns more hold at the fast corner than with the edge at their
+registers, and its read data the same the other way.
+
+Full-load cell power at the typical corner rises to 19.93 mW, 10.0% above
+release 1.3's, in line with the clock. The static drop of the core rails
+at 1.25 times full-load power is 1.29% on ``VDD`` and 1.63% on ``VSS``
+(2% per rail), the worst point being a clock buffer cluster of the core's
+centre.

@@ -80,8 +80,10 @@ grade133-gds: grade133-spare
 grade133-distance: grade133-spare
 	$(G133_MAKE) spare-distance
 
+# The hand-off list of every spare of the grade, for its next ECO.
 grade133-list: grade133-spare
-	$(G133_MAKE) spare-list
+	python3 scripts/spare_list.py --def $(G133_SPARE_FLOW)/final.def --lef $(SPARE_CELL_LEF) \
+	    --csv doc/grade133_spare_list.csv
 
 grade133-outline: grade133-spare
 	$(G133_MAKE) spare-outline
