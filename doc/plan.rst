@@ -649,8 +649,14 @@ synthesis at 7.5 ns on, with its own clock tree, routing and spare groups.
 release 1.1's RTL and bench with ECO 1's two patches, ``grade133/design.patch``,
 which sets ``clk_core`` to 7.5 ns and points the bench and the flow at the
 grade's cases and constraints, and ``grade133/tb.patch``, which changes the
-bin length alone. The grade's bins are 24 ``fe_clk`` cycles with one of 23
-in every 16, so that any 64 bins average 63.8 core cycles. The release's
+bin length and retimes one stimulus. The grade's bins are 24 ``fe_clk``
+cycles with one of 23 in every 16, so that any 64 bins average 63.8 core
+cycles. The update run's first update command goes out 680 ns after the
+core resumes instead of 1000 ns: the FIFOs that filled while the core was
+stopped drain in core cycles, and at 7.5 ns the release's delay let
+detector 0 leave its stall limit before the snapshot, so the run no longer
+reached the case that it was written for, and a mutant of the photon
+path's hold that it catches at 8.333 ns survived. The release's
 case generator writes those cases (``tests/cases/bench_133``) with
 ``--bins 23,24x15``, and with no option it still writes the release's cases
 byte for byte.
