@@ -189,7 +189,7 @@ argument.
    * - SG-2
      - In capture the fe_clk and spi_sck domains run on clk_core, so their paths and every crossing become single-cycle paths of 7.5 ns, and the SPI's falling-edge flops give half-period paths of 3.75 ns.
      - high
-     - func and capture are repaired from the clock tree on, the crossing bounds are 7.0 ns so that the functional closure serves capture, and the half-period paths into the SPI gates' enables, which test_mode makes irrelevant in capture, are false there by a testbench assertion.
+     - func is repaired from the clock tree on and capture with it in the ECO stage, the crossing bounds are 7.0 ns so that the functional closure serves capture, and the half-period paths into the SPI gates' enables, which test_mode makes irrelevant in capture, are false there by a testbench assertion. A capture repair right after the tree as well was tried and dropped, since its area left the spares short of the 300 um cover (SG-1); capture read -0.161 ns after the tree without it, 2.1% of the period.
      - sign-off slack of capture at every corner, with the worst half-period and cross-domain paths in the grade's record; the SPI gate bench (tests/unit/grade133/run.sh), which fails with the gates' enables in force
    * - SG-3
      - A copy of the release's constraints keeps 8.0 ns bounds, above the grade's 7.5 ns period, while the read pointer steps every 7.5 ns, so a Gray bit of one step can arrive after a bit of the next.

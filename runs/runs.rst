@@ -102,6 +102,12 @@ utilization counts cells and macros over the core, the keep-out included.
    W15   eco1_metal.rst         sign-off    --      --       --      --        0    --          --
    W16   spare.rst              sign-off    --      --       --      --        0    --          --
    W17   eco1_metal.rst         sign-off    --      --       --      --        0    --          --
+   G1    grade133.rst           ECO stage   +0.237  0.000    +0.102  3         0    --          --
+   G2    grade133.rst           ECO stage   +0.246  0.000    +0.102  3         0    1,537,922   53.38
+   G3    grade133.rst           ECO stage   +0.454  0.000    +0.097  3         0    1,528,356   53.18
+   B13   grade133.rst           GDS         +0.379  0.000    +0.111  --        0    1,537,982   53.38
+   W18   grade133.rst           sign-off    --      --       --      --        0    --          --
+   G4    grade133.rst           ECO stage   +0.463  0.000    +0.091  3         0    1,534,560   53.31
    ====  =====================  ==========  ======  =======  ======  ========  ===  ==========  =====
 
 DRC is the detailed router's count, after the ECO for the B runs, and that
@@ -167,3 +173,14 @@ the levels ``flcs_spare`` and ``flcs_eco1_metal``, with ``--record``; the
 measurement runs M13 and M14 belong to them. W16 and W17 are the runs of
 ``make signoff`` for release 1.3 on a clean clone, with the measurement run
 M15 on B12.
+
+G1 to G3 are layouts of the speed grade at 7.5 ns (level ``flcs_133``) on
+release 1.1's core, up to the ECO stage, with the flow's own functional
+figure at the slow corner and hold at the fast corner; G1 missed only in
+scan capture (-1.023 ns), and G2 failed sign-off's slew limit at the macro
+clock pins. G4, G3 with capture's setup repaired after the tree as well,
+was dropped for its area. B13 is G3 with its spares, to GDS, with sign-off's figures of
+W18, the first whole sign-off run of the level, with ``--record``; the
+measurement run M16 belongs to it. Their global routes left 3 overflow
+tracks on 3 gcell edges, none short of tracks, which the detailed router
+cleared.
