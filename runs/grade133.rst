@@ -338,3 +338,74 @@ bench,coverage,mutants,gatesim``) passed the first three and left the
 mutant bar open under the level's ``tool:`` row, with 24 of 30 caught and
 19 of 20 in control logic, and the release's survivors 2, 16, 19, 21, 23,
 29 and 110. The bench's figures were those of W18.
+
+9 Kit DRC with extra rules
+==========================
+
+The kit's whole DRC deck with its extra rules ran beside the other work,
+``make grade133-drc-extra`` on B13's GDS from 05:20 UTC and ``make
+eco1-metal-drc-extra`` on release 1.3's B12 GDS (the release run's, commit
+a123ddd) from 04:09 UTC. Release 1.1's GDS gave 7,074 markers in its
+extra-rule run: 732 in the recommended ``Pad.fR`` rules, 576 in
+``Pad.kR`` and 130 in ``Pad.d1R``, 4 in ``M2.c1`` inside the kit's two-port
+SRAM and 5,632 in ``metal1_pin_Offgrid`` inside the SRAM macros.
+
+On B12 the 37 tables ended at 07:03 with 6,364 markers, all of classes
+that release 1.1 has, with the same counts: ``Pad.fR_M2`` 405,
+``Pad.fR_M3`` to ``Pad.fR_TM1`` 60 each, ``Pad.fR_TM2`` 87 and
+``metal1_pin_Offgrid`` 5,632. The extra rules' own table
+(``sg13g2_maximal``) was killed at the same moment by the kernel for want
+of memory (exit status 137), while sign-off's release run and the grade's
+deck ran beside it. Started again alone with ``run_drc.py
+--table=sg13g2_maximal``, it ended in 96 s with an empty report: run that
+way the table derives the layers and checks no rule, so that run counts for
+nothing, and the extra rules on B12 are not finished.
+
+On B13 the 37 tables gave the same 6,364 markers in the same classes and
+counts as B12, so the grade adds no class. Its extra rules' own table
+(``sg13g2_maximal``) was still running when this record was written; release
+1.1's whole deck took 3 h 53 min.
+
+10 Release run
+==============
+
+``make signoff`` ran on a clean clone at commit de61499 with an empty
+``HOME`` and ``THREADS=6``, from 06:27 to 07:33 UTC (1 h 05 min). It built
+the grade to GDS beside release 1.1's layout and spare base, whose final
+DEF files equal B9's and B11's byte for byte, and the grade's final DEF
+equals B13's of the working runs byte for byte. Its step lines follow.
+
+.. code-block:: text
+
+   PASS  release-1.4             build/signoff-steps/release-1.4.log
+   OPEN  grade133-signoff-run    ... SIGNOFF OPEN flcs_133 (not signed off): 30 passed; open: mutants; not applicable: rebuilt, levels, faults
+   PASS  grade133-measure        build/signoff-steps/grade133-measure.log
+   PASS  grade133-ir-maps        build/signoff-steps/grade133-ir-maps.log
+   PASS  grade133-outline        build/signoff-steps/grade133-outline.log
+   PASS  grade133-distance       build/signoff-steps/grade133-distance.log
+   PASS  grade133-clock          build/signoff-steps/grade133-clock.log
+   PASS  grade133-equiv          build/signoff-steps/grade133-equiv.log
+   PASS  grade133-area           build/signoff-steps/grade133-area.log
+   PASS  grade133-list           build/signoff-steps/grade133-list.log
+   9 passed, 1 not passed
+
+W19, the sign-off of ``flcs_133`` in that run (06:50 to 07:18), passed 30
+checks, the record against W18 among them (23 items), with W18's slack,
+power and figures. The mutant bar stays open under the level's ``tool:``
+row: 24 of 30 caught and 19 of 20 in control logic, with the release's
+survivors 2, 16, 19, 21, 23, 29 and 110. The bench's twelve runs summed
+41.3 s of simulator CPU time. The measurement run M17 gave M16's figures in
+every line, and the generated tables differ from M16's in their source line
+alone. The equivalence checker proved B13's netlist equal to the grade's
+synthesis (EQUIVALENT). Since the level gave ``SIGNOFF OPEN``, no release
+run of the sign-off command was made.
+
+11 Not run
+==========
+
+``signoff run --release`` was not run, because no run gave ``SIGNOFF
+PASS``. The kit's stricter antenna deck was not run on B13's GDS. The
+grade's timing was not checked at the typical corner outside sign-off, and
+the second update of the bench run ``update`` and its other stimuli timed
+in ns were checked at 7.5 ns only by their runs passing and by the mutant
+draw, not one by one.

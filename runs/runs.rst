@@ -108,6 +108,7 @@ utilization counts cells and macros over the core, the keep-out included.
    B13   grade133.rst           GDS         +0.379  0.000    +0.111  --        0    1,537,982   53.38
    W18   grade133.rst           sign-off    --      --       --      --        0    --          --
    G4    grade133.rst           ECO stage   +0.463  0.000    +0.091  3         0    1,534,560   53.31
+   W19   grade133.rst           sign-off    --      --       --      --        0    --          --
    ====  =====================  ==========  ======  =======  ======  ========  ===  ==========  =====
 
 DRC is the detailed router's count, after the ECO for the B runs, and that

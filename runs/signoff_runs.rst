@@ -457,3 +457,16 @@ W15 byte for byte.
 Both drew the release's mutants, or ECO 1's, and left the same seven
 survivors, so the ``tool:`` rows of the two levels stand as at ``flcs`` and
 ``flcs_eco1``.
+
+14 Release 1.4
+==============
+
+W18 and W19 are recorded with the speed grade in ``runs/grade133.rst``,
+sections 8 and 10. W18 was the first whole run of the level ``flcs_133``,
+on B13 with ``--record``, and failed the mutant bar alone, with one
+survivor more than the release's draw (mutant 109); with the bench's update
+run retimed, the mutant check drew the release's survivors. W19 is the
+release 1.4 run of ``make signoff`` on a clean clone at commit de61499, on
+a final DEF equal to W18's byte for byte, and gave ``SIGNOFF OPEN`` with 30
+checks passed and the mutant bar under its ``tool:`` row.
+
