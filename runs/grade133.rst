@@ -361,10 +361,28 @@ deck ran beside it. Started again alone with ``run_drc.py
 way the table derives the layers and checks no rule, so that run counts for
 nothing, and the extra rules on B12 are not finished.
 
-On B13 the 37 tables gave the same 6,364 markers in the same classes and
-counts as B12, so the grade adds no class. Its extra rules' own table
-(``sg13g2_maximal``) was still running when this record was written; release
-1.1's whole deck took 3 h 53 min.
+On B13 the whole deck ended at 08:43 UTC (12,186 s) with exit code 1 and
+7,074 markers, release 1.1's classes with release 1.1's counts, so the
+grade adds no class:
+
+.. table:: Kit DRC markers on the speed grade's GDS (B13)
+
+   ===========================  =========  ==========================================
+   Rules                        Markers    Where and what
+   ===========================  =========  ==========================================
+   ``Pad.fR_M2`` to             732        recommended exit length at the bond pads
+   ``Pad.fR_TM2``
+   ``Pad.kR``                   576        recommended, inside the platform's bond
+                                           pad cell
+   ``Pad.d1R``                  130        recommended pad to Activ space, at the
+                                           east pads
+   ``M2.c1``                    4          inside the kit's two-port SRAM row
+                                           decoder
+   ``metal1_pin_Offgrid``       5,632      inside the kit's SRAM macros
+   ===========================  =========  ==========================================
+
+The 37 tables without the extra rules' own gave 6,364 of these, the same
+as on B12.
 
 10 Release run
 ==============
