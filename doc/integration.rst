@@ -674,3 +674,8 @@ release 1.3's, in line with the clock. The static drop of the core rails
 at 1.25 times full-load power is 1.29% on ``VDD`` and 1.63% on ``VSS``
 (2% per rail), the worst point being a clock buffer cluster of the core's
 centre.
+
+The kit's whole DRC deck with its extra rules gave 7,074 markers on the
+grade's GDS, release 1.1's classes with release 1.1's counts, all in
+recommended pad rules or inside the kit's SRAM macros and the platform's
+bond pad (speed grade record, section 9).
