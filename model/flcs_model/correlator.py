@@ -169,10 +169,10 @@ class Correlator:
                 if row[k] == ACC_MAX or row[k] == ACC_MIN:
                     continue
                 total = row[k] + delayed[a_index] * sample[b_index]
-                if total > ACC_MAX:
+                if total >= ACC_MAX:
                     total = ACC_MAX
                     self._saturated(k)
-                elif total < ACC_MIN:
+                elif total <= ACC_MIN:
                     total = ACC_MIN
                     self._saturated(k)
                 row[k] = total

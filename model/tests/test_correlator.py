@@ -203,6 +203,36 @@ def test_negative_saturation_of_product3():
     assert correlator.sat_flags() == 0b1000
 
 
+def test_sum_landing_on_a_limit_sets_flag():
+    product = 25000 * 30000
+    correlator = Correlator(0)
+    correlator.acc[0][0] = ACC_MAX - product
+    correlator.acc[0][2] = ACC_MIN + product
+    correlator.push((25000, 0, 30000, 0))
+    assert correlator.acc[0][0] == ACC_MAX
+    assert correlator.sat_flags() == 0b0001
+
+    correlator.push((-25000, 0, 30000, 0))
+    assert correlator.acc[0][0] == ACC_MAX
+    assert correlator.acc[0][2] == ACC_MIN + product
+
+    correlator = Correlator(0)
+    correlator.acc[0][2] = ACC_MIN + product
+    correlator.push((0, -25000, 30000, 0))
+    assert correlator.acc[0][2] == ACC_MIN
+    assert correlator.sat_flags() == 0b0100
+
+
+def test_accumulator_written_at_a_limit_sets_no_flag():
+    correlator = Correlator(0)
+    correlator.acc[0][0] = ACC_MAX
+    correlator.acc[0][3] = ACC_MIN
+    correlator.push((100, 100, 100, 100))
+    assert correlator.acc[0][0] == ACC_MAX
+    assert correlator.acc[0][3] == ACC_MIN
+    assert correlator.sat_flags() == 0
+
+
 # ---------------------------------------------------------------------------
 # Schedule and host words
 # ---------------------------------------------------------------------------
