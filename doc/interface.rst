@@ -160,9 +160,10 @@ the frame, the last edge of the turnaround, and sampled by the host on the
 starts after the 24th rising edge and has the 8 turnaround clocks (400 ns at
 20 MHz, 48 core cycles) to complete. Each following word is fetched while the
 word before it is shifted out, and so is the word after the last one that the
-host clocks out. A read frame of n words therefore makes n + 1 reads, and the
-extra read counts in ``MEM_CYCLES`` and is refused like any other
-(section 10).
+host clocks out. Word k of a read frame (k = 0 for the first) is fetched at
+the frame's rising edge 24 + 32k, also when ``spi_csn`` rises right after
+that edge. A read frame of n words therefore makes n + 1 reads, and the
+extra read is served or refused like any other (section 10).
 
 5.3 Frame timing
 ----------------
@@ -294,8 +295,7 @@ acts from the core cycle after its write unless the table says otherwise.
 ``CMD`` reads 0. A ``CMD`` bit written as 1 gives a pulse of one core cycle,
 and several bits can be written at once. A refused ``BIN_COUNT`` write keeps
 the old value and sets ``FLAGS.access_err``. ``CTRL`` reads back as written.
-The BIST's length and the clear after it are given in section 6.3. ECO 1
-changes no register, field, address or reset value.
+The BIST's length and the clear after it are given in section 6.3.
 
 6.3 Status register
 -------------------
@@ -333,8 +333,7 @@ starts the BIST reaches the core, and stays set for 35,985 cycles (about
 cycle after that the clear is pending, and it then writes for 512 cycles
 with ``clear_busy`` set. A memory access is refused in each of these
 cycles, and is served again from the first cycle after ``clear_busy`` falls,
-the 515th after ``bist_busy`` fell. ECO 1 refuses the access in the first of
-these cycles, which release 1.1 did not refuse (section 10).
+the 515th after ``bist_busy`` fell.
 
 6.4 Flags
 ---------
@@ -354,7 +353,6 @@ The events are given in the following table.
                         keeps its table
    2      access_err    a memory access or a ``BIN_COUNT`` write was refused,
                         including an access in the cycle in which a BIST ends
-                        (ECO 1)
    3      bist_done     the BIST has finished
    4      bist_fail     the BIST has finished with a failing macro, together
                         with ``bist_done``
@@ -414,7 +412,8 @@ finishes. ``UPD_SNAP``, ``UPD_SWITCH`` and ``UPD_RESULT`` change when
 access, so the host can confirm that the memories are quiet while the chip
 idles. The host's own accesses count one cycle for each word written and one
 for each word read, including the word that a read frame fetches beyond its
-last (section 5.2).
+last (section 5.2). A refused access, a histogram write and an access to
+words 6 and 7 of a lag enable no macro and count nothing.
 
 6.6 Status pins
 ---------------
@@ -464,7 +463,9 @@ a lag read 0 and ignore writes.
 The history holds 16 words for each stage. The k-th sample of stage s since
 the last clear is kept in ``hst`` word 16 s + (k mod 16) as {B2, B1, A2, A1},
 16 bits each, with A1 in the lowest bits. A host write into the history
-marks that word as not zero, so the correlator does not skip it.
+marks that word as not zero, so the correlator does not skip it. It changes
+the delayed samples that the lags read, not the samples from which the next
+stage is formed.
 
 7.2 Number formats
 ------------------
@@ -524,8 +525,17 @@ sample z, each of its lags adds the four products A_k(z_d) x B_m(z) to its
 accumulators, where z_d is the stage sample d steps earlier and d is the lag's
 delay in units of the stage.
 
+Stage s pairs the stage s - 1 sample of the bin at which it fires with the
+stage s - 1 sample held from the last bin at which s - 1 was the highest
+stage to fire. A clear zeroes the held samples, and a write of
+``BIN_COUNT`` keeps them.
+
 While ``CTRL.corr_en`` is 0 the bins are dropped and do not advance t. A
 change of ``corr_en`` takes effect at the next bin that leaves the bin queue.
+
+With ``CTRL.corr_en`` at 1 the bins must average at least 64 core cycles over
+any 64 bins, or the FIFOs can overflow. With ``corr_en`` at 0 the strobe rate
+is free.
 
 10 Requests that meet
 =====================
@@ -623,16 +633,8 @@ rely on one.
    runs                               registers are held in reset, so the
                                       macro under test in that time is
                                       reported as failing.
-   memory access in the cycle after   Refused (ECO 1), as in the cycles of the
-   the BIST ends                      BIST and of the clear that follows it.
-                                      Release 1.1 did not refuse it and set no
-                                      flag: a read of a word that the clear
-                                      leaves alone returned what the BIST had
-                                      left there, and an access to a cleared
-                                      table waited out the 512-cycle clear,
-                                      far beyond its 24 cycles, so that a read
-                                      missed its frame and the next request
-                                      could overtake a write.
+   memory access in the cycle after   Refused, as in the cycles of the BIST and
+   the BIST ends                      of the clear that follows it.
    ``CMD.upd_start`` during an        Ignored, with no flag. With
    update                             ``CTRL.upd_auto`` at 1 the next update
                                       starts as soon as the engine is idle.
@@ -672,8 +674,10 @@ it is in reset.
    ===================  =======================  =========  =======================
    Reset                Clears                   Minimum    Ports during it
    ===================  =======================  =========  =======================
-   ``rst_n`` low        everything, then the     100 ns     FE records dropped,
-                        clear sequence                      SPI ignored, outputs 0
+   ``rst_n`` low        every register and both  100 ns     FE records dropped,
+                        FIFOs, then the clear               SPI ignored, outputs 0
+                        sequence. The patterns
+                        are kept.
    ``CTRL.fe_reset``    FE registers, both       8 fe_clk   FE records dropped,
                         FIFOs, loss counters,    cycles     SPI works
                         partial bins
@@ -686,8 +690,9 @@ it is in reset.
 
 After ``rst_n``, ``CTRL.dp_reset`` and the BIST the clear sequence writes
 zeros to the histograms, the weight tables, the accumulators, the history and the staged
-half of ``pat`` in 512 cycles. ``STATUS.ready`` rises when it ends. FIFO
-entries read during the clear are dropped and counted in ``DROPPED``.
+half of ``pat`` in 512 cycles. ``STATUS.ready`` rises when it ends. During
+the clear the FIFOs are read whatever ``CTRL.run``, and every entry read is
+dropped and counted in ``DROPPED``.
 
 When ``CTRL.fe_reset`` is released both FIFOs restart empty from the same
 record, and the photon paths and the bin queue drop their partial bins, so the
