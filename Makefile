@@ -48,7 +48,7 @@ SDC_DIR            ?= sdc
 export FLOW_DIR SYNTH_DIR SDC_FUNC TOP SEED PDK_ROOT FLOW_HOME CORE_SIZE CTS_HOOK SDC_DIR
 
 .PHONY: all synth equiv equiv-place floorplan place timing picture \
-        check-floorplan check-outline test-floorplan pinout test-pinout test-fill early ci-flow clean-flow
+        check-floorplan check-outline test-floorplan pinout test-pinout test-fill early early-levels ci-flow clean-flow
 
 # A stage that fails leaves no output behind that a later make could take
 # for a finished one.
@@ -197,6 +197,23 @@ test-fill:
 early: $(FLOW_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def
 
+# The other levels are not placed in CI, so their early runs take their
+# synthesized netlists: the spare level the release's, ECO 1 and its metal
+# level ECO 1's copy, the speed grade its own. Every run goes ahead when
+# one before it fails.
+EARLY_LEVELS        = $(SPARE_CONFIG):$(SYNTH_DIR)/$(TOP).v \
+                      $(ECO1_CONFIG):$(ECO1_SYNTH)/$(TOP).v \
+                      $(ECO1_METAL_CONFIG):$(ECO1_SYNTH)/$(TOP).v \
+                      $(G133_CONFIG):$(G133_DIR)/synth/$(TOP).v
+
+early-levels: synth eco1-synth grade133-synth
+	@failed=0; \
+	for pair in $(EARLY_LEVELS); do \
+	    config=$${pair%%:*}; netlist=$${pair#*:}; \
+	    signoff run $$config --early $$netlist || { failed=$$((failed + 1)); echo "EARLY FAIL $$config"; }; \
+	done; \
+	test $$failed -eq 0
+
 ci-flow: place check-floorplan test-floorplan test-pinout test-fill early equiv-place
 
 clean-flow:
@@ -214,9 +231,9 @@ include grade133/grade133.mk
 # ---------------------------------------------------------------- CI
 # Every step runs even when one before it fails, and the closing line counts
 # them.
-CI_STEPS = ci-model ci-units ci-function ci-eco1 ci-spare ci-grade133 ci-flow ci-measure
+CI_STEPS = ci-model ci-units ci-function ci-eco1 ci-spare ci-grade133 ci-flow ci-early ci-measure
 
-.PHONY: ci ci-model ci-units ci-function ci-eco1 ci-spare ci-grade133 ci-measure
+.PHONY: ci ci-model ci-units ci-function ci-eco1 ci-spare ci-grade133 ci-early ci-measure
 
 ci:
 	@passed=0; failed=0; \
@@ -246,6 +263,8 @@ ci-spare: test-spare test-eq-netlist $(ECO1_SRC)/design.json
 	signoff run $(ECO1_METAL_CONFIG) --only lock,design --out $(BUILD)/signoff/ci-eco1-metal
 
 ci-grade133: grade133-ci
+
+ci-early: early-levels
 
 ci-measure: test-measure measure-xcheck measure-bist measure-scan
 

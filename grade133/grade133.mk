@@ -131,4 +131,4 @@ include grade133/area.mk
 
 grade133-ci: $(G133_SRC)/design.json test-bench-cases test-clock-arrivals test-area-stages
 	tests/unit/grade133/run.sh
-	signoff run $(G133_CONFIG) --only lock,design --out $(BUILD)/signoff/ci-grade133
+	signoff run $(G133_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci-grade133
