@@ -281,11 +281,12 @@ units:
 	$(MAKE) --no-print-directory -C tests/unit/mbist
 
 # ---------------------------------------------------------------- sign-off
-# Release 1.4: the speed grade at 133 MHz, a new layout of ECO 1's copy on
-# release 1.1's outline, signed off whole, with the project's own checks on
-# its sign-off layout. Release 1.1's routed database is built too, since the
-# grade's frozen check compares against it. Releases 1.3 (signoff-1.3), 1.2
-# (signoff-1.2) and 1.1 (signoff-1.1) keep targets of their own.
+# Release 1.5: the speed grade at 133 MHz, a new layout of ECO 1's copy with
+# the grade's mends on release 1.1's outline, signed off whole, with the
+# project's own checks on its sign-off layout. Release 1.1's routed database
+# is built too, since the grade's frozen check compares against it. Releases
+# 1.3 (signoff-1.3), 1.2 (signoff-1.2) and 1.1 (signoff-1.1) keep targets of
+# their own.
 #
 # Every step runs even when one before it fails, each into its own log, and
 # one line per step gives the outcome. A step is written STEP:NEEDS, and is
@@ -296,10 +297,10 @@ units:
 SIGNOFF_OPTIONS    ?=
 SIGNOFF_LOGS        = $(BUILD)/signoff-steps
 
-SIGNOFF_1_4_STEPS   = release-1.4: grade133-signoff-run:release-1.4 grade133-measure:release-1.4 \
-                      grade133-ir-maps:release-1.4 grade133-outline:release-1.4 grade133-distance:release-1.4 \
-                      grade133-clock:release-1.4 grade133-equiv:release-1.4 grade133-area:release-1.4 \
-                      grade133-list:release-1.4
+SIGNOFF_1_5_STEPS   = release-1.5: grade133-signoff-run:release-1.5 grade133-measure:release-1.5 \
+                      grade133-ir-maps:release-1.5 grade133-outline:release-1.5 grade133-distance:release-1.5 \
+                      grade133-clock:release-1.5 grade133-equiv:release-1.5 grade133-area:release-1.5 \
+                      grade133-list:release-1.5 grade133-update-time: grade133-test-mend:
 SIGNOFF_1_3_STEPS   = release-1.3: spare-signoff-run:release-1.3 eco1-metal-signoff-run:release-1.3 \
                       eco1-metal-measure:release-1.3 eco1-metal-ir-maps:release-1.3 eco1-metal-outline:release-1.3 \
                       eco1-metal-distance:release-1.3 eco1-metal-mask:release-1.3 eco1-metal-equiv:release-1.3 \
@@ -330,7 +331,7 @@ define run_steps
 	test $$failed -eq 0
 endef
 
-.PHONY: signoff signoff-133 signoff-1.3 signoff-1.2 signoff-1.1 signoff-run release-1.4 release-1.3 views \
+.PHONY: signoff signoff-133 signoff-1.3 signoff-1.2 signoff-1.1 signoff-run release-1.5 release-1.3 views \
         views-1.3 views-1.1
 
 # The spare base's GDS merge and the metal ECO's routing and merge overlap,
@@ -342,12 +343,12 @@ release-1.3:
 # The grade's GDS merge runs beside release 1.1's layout, which the frozen
 # check needs, and the release's spare base, whose area the grade's record
 # compares.
-release-1.4:
+release-1.5:
 	$(MAKE) --no-print-directory -j 2 grade133-gds $(SPARE_FLOW)/7_final.odb
 	$(MAKE) --no-print-directory $(FLOW_DIR)/final.odb grade133-final-timing
 
 signoff signoff-133:
-	$(call run_steps,$(SIGNOFF_1_4_STEPS))
+	$(call run_steps,$(SIGNOFF_1_5_STEPS))
 
 signoff-1.3:
 	$(call run_steps,$(SIGNOFF_1_3_STEPS))
@@ -358,7 +359,7 @@ signoff-1.2:
 signoff-1.1:
 	$(call run_steps,$(SIGNOFF_1_1_STEPS))
 
-# Hand-off views of release 1.4, of release 1.3 and of release 1.1
+# Hand-off views of release 1.5, of release 1.3 and of release 1.1
 # (eco1-views gives 1.2's).
 views: grade133-views
 

@@ -13,7 +13,7 @@ Baudette-FLCS review table
 The architecture was reviewed before design work by reading and arithmetic,
 for faults in ordinary operation, at limits, on errors and at mode changes.
 Later architecture changes were reviewed the same way, and faults found
-after release are listed as EC rows with the ECO that fixes them. The CG
+after release are listed as EC rows with the change that fixes them. The CG
 rows are the project's own review of the changed clock structure, and RV-5
 to RV-7 the review of the spare cells and ECO 1 in metal. SG-1 to SG-5
 are the review of the speed grade at 133 MHz. Each
@@ -166,6 +166,16 @@ argument.
      - high
      - ECO 1: bist_done joins the refusal of memory accesses, so the access is refused with FLAGS.access_err like those during the BIST and the clear. A functional ECO of one gate on layout B9.
      - bist_end (a read and a write on each cycle from two before the end of the BIST to two after it and around the end of its clear), which fails on the frozen RTL (make eco1-test-frozen); sign-off of the level flcs_eco1
+   * - EC-2
+     - The update engine set a snapshot or switch hold as soon as the gap after the previous hold had run out. Right after CTRL.run rose, or with a hold set while it was 0, the hold started on FIFOs still holding up to 255 records that had waited, so the records of the hold overflowed them while the core ran (release 1.4, case a: LOST0 102 at 7.5 ns).
+     - high
+     - A hold is set only while CTRL.run is 1, 640 cycles after the paths last resumed (a release or a rise of run), and is given up when run falls before both paths hold. In the speed grade's copy, release 1.5 (grade133/rtl_mend.patch), on a new layout.
+     - resume (run rising on filling and on full FIFOs, with an update starting or pending), which fails on the copy without the mend (make grade133-test-mend); the update time against the plan's bound (make grade133-update-time)
+   * - EC-3
+     - A product that brought an accumulator exactly to a limit left it there, like a saturated one, but set no FLAGS.sat bit (release 1.4).
+     - medium
+     - The flag is set when the written sum is at either limit and the old value was at neither. In the grade's copy, release 1.5, and in the model.
+     - sat_limit (sums landing on both limits, limits written by the host, sums one short of them), which fails on the copy without the mend; the model's tests
    * - RV-5
      - A spare cannot move, and a group only within about 300 um lets the gate's output and inputs each run that far. ECO 1's gate 116 um from its load took functional setup from +0.710 to +0.498 ns (W11), so 300 um of drive-1 wire would cost about 1.3 ns, and a long Metal2 wire on the small inverted input breaks the antenna ratio with no diode to repair it.
      - high

@@ -136,10 +136,16 @@ register adds one entry. The FIFO depth follows from the longest hold:
    ====================================  ===============
 
 After a hold the FIFO drains at 1 - 50/120 = 0.58 entries a cycle at the
-highest port rate, so 217 entries take 372 cycles. The update engine therefore
-starts a hold no earlier than 640 cycles after the previous one ended. Without
-this rule the switch of detector 0 and the snapshot of detector 1 would follow
-each other and overflow the FIFOs.
+highest port rate, so 217 entries take 372 cycles, and the 255 entries of a
+FIFO that filled while ``CTRL.run`` was 0 take 437. The update engine
+therefore starts a hold only while ``CTRL.run`` is 1, and no earlier than 640
+cycles after the photon paths last resumed, that is after the previous hold
+ended or after ``CTRL.run`` rose. A hold that the paths have not both reached
+when ``CTRL.run`` falls is given up and waits again. Every hold thus starts on
+drained FIFOs, as the table assumes. Without this rule the switch of
+detector 0 and the snapshot of detector 1 would follow each other, and a
+hold could start on the records that waited while the core was stopped, and
+the FIFOs would overflow while the core runs.
 
 3.2 Photon path
 ---------------
@@ -171,24 +177,36 @@ The update engine computes pseudo-inverse weights for each detector. The
 arithmetic and its fixed-point formats are given in section 5.
 
 The engine does about 19 multiplications per bin and detector, 19,456 per
-update of both detectors. The update time against ``UPDATE_MULTIPLIERS`` is
-estimated in the following table. The holds and waits are two snapshots and
-two copies of 520 cycles, the 640-cycle gap between the switch of detector 0
-and the snapshot of detector 1, and up to one 64-cycle bin of wait before each
-hold.
+update of both detectors, so with ``UPDATE_MULTIPLIERS`` at M they take
+19,456 / M cycles. The design has one multiplier.
 
-.. table:: Update time
+With bins of 64 core cycles and no host access during a hold, an update of
+both detectors takes at most 23,450 cycles from its start to
+``FLAGS.upd_done``, at any photon rate. The bound is made up as follows.
 
-   ===================  ============  =============  ===========
-   UPDATE_MULTIPLIERS   Multiply      Holds, waits   Total
-   ===================  ============  =============  ===========
-   1                    19,456        3,000          22,500
-   2                    9,728         3,000          12,700
-   3                    6,485         3,000          9,500
-   4                    4,864         3,000          7,900
-   ===================  ============  =============  ===========
+.. table:: Update time bound, one multiplier, 64-cycle bins
 
-The measured cycle counts are recorded with the unit test of the engine.
+   ==============================================  ===========
+   Item                                            Cycles
+   ==============================================  ===========
+   wait before the first hold, at most             640
+   four holds of at most 590 (512 reads or         2,360
+   writes, one bin of wait, pipeline and settle)
+   two computations, at most 9,900 each            19,800
+   wait between the switch of detector 0 and the   640
+   snapshot of detector 1
+   end of the update                               2
+   total                                           23,442
+   ==============================================  ===========
+
+The wait before the first hold is 0 when the paths have run for 640 cycles
+since the last hold or the last rise of ``CTRL.run``. Each host access to
+``pat``, a histogram or a weight table during a hold adds one cycle, at most
+8 for each hold, and a longer bin adds its excess to the wait before each
+hold. The workload run of the speed grade, at full load with 64-cycle bins,
+measured 22,556 cycles for an update with no wait before its first hold,
+holds of 530 to 578 cycles and computations of 9,827 and 9,833 cycles
+(``make grade133-update-time``).
 
 3.4 Correlator load
 -------------------
@@ -660,6 +678,16 @@ path's hold that it catches at 8.333 ns survived. The release's
 case generator writes those cases (``tests/cases/bench_133``) with
 ``--bins 23,24x15``, and with no option it still writes the release's cases
 byte for byte.
+
+Two more patches mend the function. ``grade133/rtl_mend.patch`` starts
+every hold of the update engine 640 cycles after the photon paths last
+resumed, and never while ``CTRL.run`` is 0 (section 3.1), and sets the
+``FLAGS.sat`` bit of a product whose sum lands exactly on a limit.
+``grade133/tb_mend.patch`` adds the bench runs ``resume``, which lets
+``CTRL.run`` rise on FIFOs that filled while it was 0 with an update
+starting or pending, and ``sat_limit``, which brings accumulators exactly
+to both limits, and makes the bench's reference flag such a sum. Both
+runs fail on the copy without the RTL mend (``make grade133-test-mend``).
 
 The constraints of the four modes are in ``sdc/grade133``. Every crossing
 and ``rst_n`` bound is 7.0 ns, under the core period, for the reasons given

@@ -317,12 +317,16 @@ prefetches four words while it waits for the paths. A hold therefore lasts
 512 cycles plus one for each cycle withheld by a host access, plus the
 delay between the two paths' ``held``.
 
-A hold starts no earlier than 640 cycles after the previous hold was
-released. A hold leaves up to 217 records in each FIFO, and they drain at
+A hold is set only while ``run`` is 1 and was 1 in the cycle before, and
+no earlier than 640 cycles after the photon paths last resumed: after the
+previous hold was released or after ``run`` rose. A hold leaves up to 217
+records in each FIFO, and a stop of the core up to 255, and they drain at
 about 0.58 records a cycle at the highest port rate, so the switch of
-detector 0 and the snapshot of detector 1 would otherwise overflow the
-256-entry FIFOs. The wait counts from the release, so it costs nothing
-before a switch, which follows its snapshot by a whole computation.
+detector 0 and the snapshot of detector 1, or a hold right after the core
+resumes, would otherwise overflow the 256-entry FIFOs. A hold that the
+paths have not both reached when ``run`` falls is given up, and the engine
+waits again. The wait costs nothing before a switch, which follows its
+snapshot by a whole computation.
 
 An ``upd_start`` that arrives while an update runs is ignored. With
 ``upd_auto`` set the next update starts in the cycle after ``upd_done``. The
@@ -348,24 +352,22 @@ its end.
 11 Measured figures
 ===================
 
+The update time of the chip is given as a bound in the plan, section 3.3.
 The unit testbench runs four cases from the model (two normal, one with an
 empty detector, one with proportional patterns), an automatic repeat and
-host accesses during the copies. Its cycles per update of both detectors,
-with one SPI-rate host access every 200 cycles, are given in the following
-table, with the cell count of ``flcs_update`` alone from synthesis at the
-slow corner (8.333 ns, 0.25 ns uncertainty, the ``pat`` macro counted as one
-cell).
+host accesses during the copies. The cell count of ``flcs_update`` alone
+from synthesis at the slow corner (8.333 ns, 0.25 ns uncertainty, the
+``pat`` macro counted as one cell) is given in the following table.
 
-.. table:: Cycles and size by multiplier count
+.. table:: Size by multiplier count
 
-   ==================  ========  ==========  =========
-   UPDATE_MULTIPLIERS  Cycles    Cells       Registers
-   ==================  ========  ==========  =========
-   1                   21,917    20,905      2,337
-   2                   12,189    30,288      3,013
-   2 (640-cycle gap)   12,829    --          --
-   4                   7,325     48,681      4,365
-   ==================  ========  ==========  =========
+   ==================  ==========  =========
+   UPDATE_MULTIPLIERS  Cells       Registers
+   ==================  ==========  =========
+   1                   20,905      2,337
+   2                   30,288      3,013
+   4                   48,681      4,365
+   ==================  ==========  =========
 
 A lane adds about 9,300 cells, of which the 32x32 multiplier is 5,200, and
 the accumulators, the inverse, the rounding unit, the queues and the port

@@ -6,7 +6,8 @@ G133_DIR            = $(BUILD)/grade133
 G133_SRC            = $(G133_DIR)/src
 G133_SDC_DIR        = sdc/grade133
 G133_CONFIG         = signoff/flcs_133.toml
-G133_PATCHES        = eco/eco1/rtl.patch eco/eco1/tb.patch grade133/design.patch grade133/tb.patch
+G133_PATCHES        = eco/eco1/rtl.patch eco/eco1/tb.patch grade133/design.patch grade133/tb.patch \
+                      grade133/rtl_mend.patch grade133/tb_mend.patch
 G133_FLOW           = $(G133_DIR)/flow
 G133_SPARE_FLOW     = $(G133_DIR)/spare/flow
 
@@ -129,6 +130,31 @@ include grade133/area.mk
 # checks of the grade's copy.
 .PHONY: grade133-ci
 
-grade133-ci: $(G133_SRC)/design.json test-bench-cases test-clock-arrivals test-area-stages
+grade133-ci: $(G133_SRC)/design.json test-bench-cases test-clock-arrivals test-area-stages grade133-test-mend
 	tests/unit/grade133/run.sh
 	signoff run $(G133_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci-grade133
+
+# ---------------------------------------------------------------- update time
+# The workload run on the grade's copy with a probe bound into the update
+# engine, which prints the cycles of each update and of each of its holds.
+# It fails without BENCH PASS, without an update that ends, or with an
+# update longer than the plan's bound (plan, section 3.3).
+G133_UPDATE_DIR     = $(G133_DIR)/update-time
+G133_UPDATE_BOUND  ?= 23450
+
+.PHONY: grade133-update-time
+
+grade133-update-time: $(G133_SRC)/design.json
+	rm -rf $(G133_UPDATE_DIR) && mkdir -p $(G133_UPDATE_DIR)
+	$(call g133_bench_build,$(G133_UPDATE_DIR),$(G133_SRC)/design.json,scripts/measure/update_time_probe.sv)
+	$(G133_UPDATE_DIR)/obj/bench +test=workload \
+	    +period_ns=$$(python3 -c 'import json; print(json.load(open("$(G133_SRC)/design.json"))["clocks"][0]["period_ns"])') \
+	    < /dev/null > $(G133_UPDATE_DIR)/run.log 2>&1 || true
+	grep '^UPDATE' $(G133_UPDATE_DIR)/run.log
+	@grep -qx 'BENCH PASS' $(G133_UPDATE_DIR)/run.log || { echo "UPDATE TIME FAIL: the workload run did not pass"; exit 1; }; \
+	longest=$$(awk '$$1 == "UPDATE" && $$2 == "cycles" {if ($$3 > m) m = $$3; n++} END {if (n) print m}' \
+	    $(G133_UPDATE_DIR)/run.log); \
+	if [ -z "$$longest" ]; then echo "UPDATE TIME FAIL: no update ended"; exit 1; fi; \
+	if [ $$longest -gt $(G133_UPDATE_BOUND) ]; then \
+	    echo "UPDATE TIME FAIL: $$longest cycles, above $(G133_UPDATE_BOUND)"; exit 1; fi; \
+	echo "UPDATE TIME PASS: longest update $$longest cycles, bound $(G133_UPDATE_BOUND)"
