@@ -491,7 +491,10 @@ For each detector it takes a snapshot of the histogram at a bin boundary,
 computes the weights from the snapshot and the patterns in two passes, and
 switches the table at a later bin boundary. The snapshot and the switch each
 hold both photon paths at the same bin boundary for at most 520 cycles, while
-the FIFOs buffer the records.
+the FIFOs buffer the records. A hold starts only while ``CTRL.run`` is 1, and
+no earlier than 640 core cycles after the paths last resumed, after the
+previous hold or after ``CTRL.run`` rose, so an update waits while
+``CTRL.run`` is 0.
 
 Bins are numbered by the photon paths from the last data-path or ``fe_clk``
 domain reset. The snapshot taken at bin b holds the counts of every photon of
