@@ -109,6 +109,8 @@ utilization counts cells and macros over the core, the keep-out included.
    W18   grade133.rst           sign-off    --      --       --      --        0    --          --
    G4    grade133.rst           ECO stage   +0.463  0.000    +0.091  3         0    1,534,560   53.31
    W19   grade133.rst           sign-off    --      --       --      --        0    --          --
+   B14   release_1_5.rst        GDS         +0.207  0.000    +0.113  4         0    1,541,920   53.46
+   W20   release_1_5.rst        sign-off    --      --       --      --        0    --          --
    ====  =====================  ==========  ======  =======  ======  ========  ===  ==========  =====
 
 DRC is the detailed router's count, after the ECO for the B runs, and that
@@ -185,3 +187,9 @@ W18, the first whole sign-off run of the level, with ``--record``; the
 measurement run M16 belongs to it. Their global routes left 3 overflow
 tracks on 3 gcell edges, none short of tracks, which the detailed router
 cleared.
+
+B14 is the speed grade of release 1.5, with the update engine's hold rule
+and the exact-limit flag mended in the grade's copy, laid out anew by the
+same flow, with sign-off's figures of W20, its first whole sign-off run,
+with ``--record``. Its global route left 4 overflow tracks on 4 gcell
+edges, none short of tracks, which the detailed router cleared.

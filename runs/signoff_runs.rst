@@ -470,3 +470,13 @@ release 1.4 run of ``make signoff`` on a clean clone at commit de61499, on
 a final DEF equal to W18's byte for byte, and gave ``SIGNOFF OPEN`` with 30
 checks passed and the mutant bar under its ``tool:`` row.
 
+
+15 Release 1.5
+==============
+
+W20 and W21 are recorded in ``runs/release_1_5.rst``. W20 was the first
+whole run of ``flcs_133`` on B14, with ``--record``. It passed 28 checks
+and failed sign-off's design check alone, on the bench's fourteen runs
+against its limit of twelve, with the mutant bar open under its ``tool:``
+row. The two new bench tasks then joined the runs ``overflow`` and
+``multitau``. W21 is the run of ``make signoff`` for release 1.5.
