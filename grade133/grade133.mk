@@ -113,7 +113,7 @@ grade133-signoff-run: grade133-gds
 grade133-drc-extra: grade133-gds
 	$(G133_FINAL_MAKE) drc-extra
 
-# The README picture of release 1.4: the overview with the spares marked.
+# The README picture of release 1.5: the overview with the spares marked.
 grade133-picture: grade133-spare
 	mkdir -p runs/grade133
 	env FLOW_DIR=$(G133_SPARE_FLOW) PICTURE_STAGE=final PICTURE_VIEW=spares PICTURE_FILE=runs/grade133/overview.png \

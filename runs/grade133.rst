@@ -30,7 +30,7 @@ estimate (release: -1.522 ns at 8.333 ns). The flow's placement then met
 worst paths being the reads of ``hist0`` and ``hist1`` into their data
 registers, whose clock-to-output alone is 6.91 ns there.
 
-.. include:: ../doc/grade133_area_table.inc
+.. include:: grade133/b13_area_table.inc
 
 The grade's cells take 5,341 um2 less than release 1.1's at the ECO stage.
 Scan and the clock tree add about the same, but the grade's hold repair
@@ -232,16 +232,16 @@ simulation ran at 7.5 ns.
    equivalence checker              EQUIVALENT           EQUIVALENT
    ===============================  ===================  ===================
 
-The IR maps (``runs/grade133/ir_vdd.png``, ``runs/grade133/ir_vss.png``)
+The IR maps (``runs/grade133/b13_ir_vdd.png``, ``runs/grade133/b13_ir_vss.png``)
 read a worst drop of 1.29% on ``VDD`` and 1.63% on ``VSS`` at 1.25 times
 the full-load power of 20.45 mW, against 1.26% and 1.10% in M15 and 2% per
 rail. The ``VSS`` figure is one point at a clock buffer of the core's centre
 (``clkbuf_leaf_44__001376_``), where the root, the unit gates and the macro
 taps of section 3 lie; the rest of the map stays under about 5 mV.
 
-.. include:: ../doc/grade133_power_table.inc
+.. include:: grade133/b13_power_table.inc
 
-.. include:: ../doc/grade133_ir_table.inc
+.. include:: grade133/b13_ir_table.inc
 
 8 Sign-off
 ==========
