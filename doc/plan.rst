@@ -670,11 +670,11 @@ grade's cases and constraints, and ``grade133/tb.patch``, which changes the
 bin length and retimes one stimulus. The grade's bins are 24 ``fe_clk``
 cycles with one of 23 in every 16, so that any 64 bins average 63.8 core
 cycles. The update run's first update command goes out 680 ns after the
-core resumes instead of 1000 ns: the FIFOs that filled while the core was
-stopped drain in core cycles, and at 7.5 ns the release's delay let
-detector 0 leave its stall limit before the snapshot, so the run no longer
-reached the case that it was written for, and a mutant of the photon
-path's hold that it catches at 8.333 ns survived. The release's
+core resumes instead of 1000 ns, and with the mend below detector 0 gets
+weights at the burst's microtimes, so that the snapshot still falls while
+detector 0 waits at strobes for room in the bin queue, the case that the
+run was written for and in which it catches a fault of the photon path's
+hold. The release's
 case generator writes those cases (``tests/cases/bench_133``) with
 ``--bins 23,24x15``, and with no option it still writes the release's cases
 byte for byte.
@@ -683,11 +683,13 @@ Two more patches mend the function. ``grade133/rtl_mend.patch`` starts
 every hold of the update engine 640 cycles after the photon paths last
 resumed, and never while ``CTRL.run`` is 0 (section 3.1), and sets the
 ``FLAGS.sat`` bit of a product whose sum lands exactly on a limit.
-``grade133/tb_mend.patch`` adds the bench runs ``resume``, which lets
-``CTRL.run`` rise on FIFOs that filled while it was 0 with an update
-starting or pending, and ``sat_limit``, which brings accumulators exactly
-to both limits, and makes the bench's reference flag such a sum. Both
-runs fail on the copy without the RTL mend (``make grade133-test-mend``).
+``grade133/tb_mend.patch`` adds two bench tasks, ``resume`` at the end of
+the run ``overflow``, which lets ``CTRL.run`` rise on FIFOs that filled
+while it was 0 with an update starting or pending, and ``sat_limit`` at the
+end of ``multitau``, which brings accumulators exactly to both limits. It
+makes the bench's reference flag such a sum and gives detector 0 the
+weights of the update run's burst. Both tasks fail on the copy without the
+RTL mend (``make grade133-test-mend``).
 
 The constraints of the four modes are in ``sdc/grade133``. Every crossing
 and ``rst_n`` bound is 7.0 ns, under the core period, for the reasons given
