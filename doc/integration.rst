@@ -625,11 +625,15 @@ views`` made at commit 4929716.
 10 Speed grade at 133 MHz
 =========================
 
-Release 1.4 is the speed grade of level ``flcs_133``, layout B13: the same
-chip in the same package, with the function of release 1.2, and the core
-clock at 7.5 ns at the slow corner in the functional and BIST modes and in
-scan capture. Scan shift stays at 40 ns. For the integrator the following
-holds.
+Release 1.5 is the speed grade of level ``flcs_133``, layout B14: the same
+chip in the same package, with the function of release 1.2 and two mends
+of it, and the core clock at 7.5 ns at the slow corner in the functional
+and BIST modes and in scan capture. Scan shift stays at 40 ns. An update's
+hold starts only while ``CTRL.run`` is 1 and 640 cycles after the photon
+paths last resumed, so no record is lost while the core runs, and a sum
+that lands exactly on an accumulator limit sets ``FLAGS.sat`` (interface,
+sections 6.4 and 8). No pin, register or address changes. For the
+integrator the following holds.
 
 .. table:: Speed grade against release 1.1
 
@@ -647,20 +651,21 @@ holds.
                              bound at 7.0 ns and the SPI gates' enables
                              false in ``capture`` (constraints document,
                              section 6)
-   Liberty, netlists, SPEF,  the grade's own, from B13
+   Liberty, netlists, SPEF,  the grade's own, from B14
    GDS
-   spare cells               47 groups and 24 spare flops, listed in
+   spare cells               45 groups and 23 spare flops, listed in
                              ``doc/grade133_spare_list.csv``
    ========================  =============================================
 
 ``make views`` writes the grade's views to ``build/grade133/spare/views``
 (``make views-1.3`` and ``make views-1.1`` write those of the earlier
 releases). In the grade's Liberty models the ``min_clock_tree_path`` of
-``clk_core`` is 2.03 ns at the slow corner, 0.64 ns below release 1.1's,
+``clk_core`` is 2.05 ns at the slow corner, 0.62 ns below release 1.1's,
 because each SRAM macro gets its clock edge about 0.8 ns before the
 registers around it (plan document, section 12.2). The
-``max_clock_tree_path`` is within 15 ps of release 1.1's, and
-``scripts/check_views.py`` passed the twelve views.
+``max_clock_tree_path`` is within 20 ps of release 1.1's, the LEF abstract
+equals release 1.1's byte for byte, and ``scripts/check_views.py`` passed
+the twelve views.
 
 Every spare flop of the grade hangs on a register-tree leaf and gets its
 edge within 0.35 ns of the registers within 100 um of it, so no spare flop
@@ -669,13 +674,17 @@ of a macro with that advance: a macro's inputs have 0.8 ns less setup and
 about 0.35 ns more hold at the fast corner than with the edge at their
 registers, and its read data the same the other way.
 
-Full-load cell power at the typical corner rises to 19.93 mW, 10.0% above
-release 1.3's, in line with the clock. The static drop of the core rails
-at 1.25 times full-load power is 1.29% on ``VDD`` and 1.63% on ``VSS``
-(2% per rail), the worst point being a clock buffer cluster of the core's
-centre.
+Full-load cell power at the typical corner rises to 19.94 mW, 10.1% above
+release 1.3's, in line with the clock. Idle cell power is 3.01 mW, 15.1% of
+full load against the specification's 15%, a miss listed in
+``signoff/pending``: the clock tree of B14's free-running core clock trunk
+has 110 buffers where release 1.4's had 90. The static drop of the core
+rails at 1.25 times full-load power is 1.47% on ``VDD`` and 1.67% on
+``VSS`` (2% per rail), the worst point being a clock buffer cluster of the
+core's centre.
 
-The kit's whole DRC deck with its extra rules gave 7,074 markers on the
-grade's GDS, release 1.1's classes with release 1.1's counts, all in
+The kit's whole DRC deck with its extra rules gave 7,074 markers on release
+1.4's GDS, release 1.1's classes with release 1.1's counts, all in
 recommended pad rules or inside the kit's SRAM macros and the platform's
-bond pad (speed grade record, section 9).
+bond pad (speed grade record, section 9). Its run on B14's GDS is
+recorded in the record of release 1.5, section 8.
