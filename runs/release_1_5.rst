@@ -143,6 +143,12 @@ exist:
    SIGNOFF FAIL flcs_133 (not signed off): 2 passed; failed: sdc, exceptions; ...
    EARLY FAIL build/probe/bad/flcs_133.toml
 
+``.ci/run`` on a clean clone with an empty ``HOME`` passed its nine steps at
+commit 7f5cc37 in 21 min 47 s, with one DRC deck running beside it, and in
+24 min 39 s in a first run beside a layout rebuild, against 13 min 53 s for
+the eight steps of release 1.4. That is 1 min 47 s over the 20-minute aim,
+listed in ``signoff/pending`` under ``ci_time``.
+
 5 Layout B14
 ============
 
@@ -287,8 +293,8 @@ power and figures, and left the mutant bar open under its ``tool:`` row:
 survivors 2, 16, 19, 21, 23, 29 and 110, so mutant 109 is caught again.
 The bench's twelve runs took 46 s of simulator CPU time. An earlier
 release run at commit 86cd705, before the update run's change, was
-stopped during its measurements once its sign-off had shown mutant 109
-surviving again; its figures are not used.
+stopped during its measurements once its sign-off (W21) had shown mutant
+109 surviving again; its figures are not used.
 
 The measurement run M18 in it passed every check but one. The figures
 were: 98.32% of 14,156 flops behind 634 gates, the 23 spare flops apart;

@@ -111,6 +111,8 @@ utilization counts cells and macros over the core, the keep-out included.
    W19   grade133.rst           sign-off    --      --       --      --        0    --          --
    B14   release_1_5.rst        GDS         +0.207  0.000    +0.113  4         0    1,541,920   53.46
    W20   release_1_5.rst        sign-off    --      --       --      --        0    --          --
+   W21   release_1_5.rst        sign-off    --      --       --      --        0    --          --
+   W22   release_1_5.rst        sign-off    --      --       --      --        0    --          --
    ====  =====================  ==========  ======  =======  ======  ========  ===  ==========  =====
 
 DRC is the detailed router's count, after the ECO for the B runs, and that
@@ -192,4 +194,7 @@ B14 is the speed grade of release 1.5, with the update engine's hold rule
 and the exact-limit flag mended in the grade's copy, laid out anew by the
 same flow, with sign-off's figures of W20, its first whole sign-off run,
 with ``--record``. Its global route left 4 overflow tracks on 4 gcell
-edges, none short of tracks, which the detailed router cleared.
+edges, none short of tracks, which the detailed router cleared. W21 is the
+sign-off of a release run at commit 86cd705 that was stopped once it showed
+mutant 109 surviving, and W22 the sign-off of the release 1.5 run of
+``make signoff`` at commit 7f5cc37, with the measurement run M18.
