@@ -687,4 +687,4 @@ The kit's whole DRC deck with its extra rules gave 7,074 markers on release
 1.4's GDS, release 1.1's classes with release 1.1's counts, all in
 recommended pad rules or inside the kit's SRAM macros and the platform's
 bond pad (speed grade record, section 9). Its run on B14's GDS is
-recorded in the record of release 1.5, section 8.
+recorded in the record of release 1.5, section 9.

@@ -344,8 +344,11 @@ holds the trunk's buffering to B13's was not run.
 
 ``signoff run --release`` was not run, because no run gave ``SIGNOFF
 PASS``. The kit's whole DRC deck with its extra rules was started on B14's
-GDS at 20:52 UTC beside the other runs (``make grade133-drc-extra``); its
-result is given in the README if it finished before this release landed.
+GDS at 20:52 UTC beside the other runs (``make grade133-drc-extra``). Its
+37 tables gave 6,364 markers, the count that the same tables gave on B12
+and B13, but the extra rules' own table (``sg13g2_maximal``) had not
+finished after 3 h 30 min, when this release was recorded, so B14 has no
+complete run of the deck.
 The kit's stricter antenna deck was not run on B14's GDS, and the grade's
 timing was not checked at the typical corner outside sign-off. Sign-off's
 early runs of every level were run by the CI step, not by ``make
