@@ -39,13 +39,15 @@ EQ_LIBERTY          = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_12
 include tools/tools.mk
 
 # A derived part sets these: CORE_SIZE keeps its release's core, CTS_HOOK
-# names a script that reshapes the clock tree, and SDC_DIR holds its
-# constraints of every mode. They are empty or sdc for the release.
+# names a script that reshapes the clock tree, CTS_ROOT_CELLS names the
+# cells that stand beside the clock root with the unit gates, and SDC_DIR
+# holds its constraints of every mode. They are empty or sdc for the release.
 CORE_SIZE          ?=
 CTS_HOOK           ?=
+CTS_ROOT_CELLS     ?=
 SDC_DIR            ?= sdc
 
-export FLOW_DIR SYNTH_DIR SDC_FUNC TOP SEED PDK_ROOT FLOW_HOME CORE_SIZE CTS_HOOK SDC_DIR
+export FLOW_DIR SYNTH_DIR SDC_FUNC TOP SEED PDK_ROOT FLOW_HOME CORE_SIZE CTS_HOOK CTS_ROOT_CELLS SDC_DIR
 
 .PHONY: all synth equiv equiv-place floorplan place timing picture \
         check-floorplan check-outline test-floorplan pinout test-pinout test-fill early early-levels ci-flow clean-flow

@@ -35,7 +35,7 @@ BACKEND_VALUES  = $(LAYOUT_VALUES) $(ROUTE_OVERFLOW)
 cts: $(FLOW_DIR)/4_cts.odb
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb \
-                       $(call stamp,4_cts,flow/cts.tcl $(CTS_HOOK) $(BACKEND_COMMON),$(BACKEND_VALUES))
+                       $(call stamp,4_cts,flow/cts.tcl $(CTS_HOOK) $(BACKEND_COMMON),$(BACKEND_VALUES) $(CTS_ROOT_CELLS))
 	$(PNR_RUN) -log $(FLOW_DIR)/4_cts.log flow/cts.tcl > /dev/null
 	$(check_stage_log) $(FLOW_DIR)/4_cts.log
 

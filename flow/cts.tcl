@@ -48,11 +48,25 @@ for {set k 0} {$k < $count} {incr k} {
     set odb_inst [$block findInst [get_full_name [lindex $unit_gates $k]]]
     $odb_inst setLocation $x $y
 }
+# The tree builder starts the trunk of the root net beside any clock mux
+# that the net drives, so a mux that placement drew towards its own pad
+# takes the trunk's top across the die. Cells named in CTS_ROOT_CELLS stand
+# just west of the ring, beside the root.
+set root_cells {}
+if {[info exists ::env(CTS_ROOT_CELLS)]} {
+    foreach name $::env(CTS_ROOT_CELLS) {
+        set x [expr {round(($root_x - 2.0 * $gate_radius) * $dbu)}]
+        set y [expr {round($root_y * $dbu)}]
+        [$block findInst $name] setLocation $x $y
+        lappend root_cells [get_cells $name]
+    }
+}
 detailed_placement
 
 # The tree builder would move each gate to the middle of its registers,
-# so the gates and the root buffer are locked where they stand.
-foreach gate [concat $unit_gates [list $root_buffer]] {
+# so the gates, the cells beside the root and the root buffer are locked
+# where they stand.
+foreach gate [concat $unit_gates $root_cells [list $root_buffer]] {
     [$block findInst [get_full_name $gate]] setPlacementStatus LOCKED
 }
 set_dont_touch $root_buffer

@@ -20,9 +20,14 @@ G133_CORE_SIZE      = 2380.32 1984.50
 G133_MAKE           = $(MAKE) --no-print-directory BUILD=$(G133_DIR) DESIGN_JSON=$(G133_SRC)/design.json \
                       SDC_DIR=$(G133_SDC_DIR) SDC_FUNC=$(G133_SDC_DIR)/flcs_func.sdc \
                       SIGNOFF_CONFIG=$(G133_CONFIG) CORE_SIZE="$(G133_CORE_SIZE)" \
-                      CTS_HOOK=grade133/clock_advance.tcl \
+                      CTS_HOOK=grade133/clock_advance.tcl CTS_ROOT_CELLS="$(G133_ROOT_CELLS)" \
                       SPARE_PLAN_OPTIONS="$(G133_SPARE_PLAN)" SPARE_CLOCK_RULE=register \
                       SPARE_CLOCK_REACH=$(G133_SPARE_REACH)
+
+# The fe_clk test mux stands beside the clock root, so that the free-running
+# trunk of clk_core, which the tree builder starts beside that mux, starts
+# at the root. Placed by its pad, it took the trunk's top 950 um west.
+G133_ROOT_CELLS     = u_core.u_clkrst.u_fe_clkmux.u_cell
 
 # Spare groups go in last, as many as the room under the band's top leaves,
 # control-logic groups first, and spare flops hang on register leaves alone,
