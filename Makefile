@@ -199,16 +199,12 @@ test-fill:
 early: $(FLOW_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def
 
-# The other levels are not placed in CI, so their early runs take their
-# synthesized netlists: the spare level the release's, ECO 1 and its metal
-# level ECO 1's copy, the speed grade its own. Every run goes ahead when
-# one before it fails.
-EARLY_LEVELS        = $(SPARE_CONFIG):$(SYNTH_DIR)/$(TOP).v \
-                      $(ECO1_CONFIG):$(ECO1_SYNTH)/$(TOP).v \
-                      $(ECO1_METAL_CONFIG):$(ECO1_SYNTH)/$(TOP).v \
-                      $(G133_CONFIG):$(G133_DIR)/synth/$(TOP).v
+# The speed grade is not placed in CI, so its early run takes its
+# synthesized netlist. The list takes CONFIG:NETLIST pairs, and every run
+# goes ahead when one before it fails.
+EARLY_LEVELS        = $(G133_CONFIG):$(G133_DIR)/synth/$(TOP).v
 
-early-levels: synth eco1-synth grade133-synth
+early-levels: grade133-synth
 	@failed=0; \
 	for pair in $(EARLY_LEVELS); do \
 	    config=$${pair%%:*}; netlist=$${pair#*:}; \
@@ -227,7 +223,6 @@ include flow/views.mk
 include tools/measure.mk
 include eco/eco1/eco1.mk
 include eco/spare/spare.mk
-include eco/eco1_metal/eco1_metal.mk
 include grade133/grade133.mk
 
 # ---------------------------------------------------------------- CI
@@ -260,9 +255,7 @@ ci-function:
 
 ci-eco1: eco1-ci
 
-ci-spare: test-spare test-eq-netlist $(ECO1_SRC)/design.json
-	signoff run $(SPARE_CONFIG) --only lock,design --out $(BUILD)/signoff/ci-spare
-	signoff run $(ECO1_METAL_CONFIG) --only lock,design --out $(BUILD)/signoff/ci-eco1-metal
+ci-spare: test-spare test-eq-netlist
 
 ci-grade133: grade133-ci
 
@@ -283,12 +276,11 @@ units:
 	$(MAKE) --no-print-directory -C tests/unit/mbist
 
 # ---------------------------------------------------------------- sign-off
-# Release 1.5: the speed grade at 133 MHz, a new layout of ECO 1's copy with
+# Release 1.6: the speed grade at 133 MHz, a new layout of ECO 1's copy with
 # the grade's mends on release 1.1's outline, signed off whole, with the
 # project's own checks on its sign-off layout. Release 1.1's routed database
-# is built too, since the grade's frozen check compares against it. Releases
-# 1.3 (signoff-1.3), 1.2 (signoff-1.2) and 1.1 (signoff-1.1) keep targets of
-# their own.
+# is built too, since the grade's frozen check compares against it, and
+# release 1.1 keeps a target of its own (signoff-1.1).
 #
 # Every step runs even when one before it fails, each into its own log, and
 # one line per step gives the outcome. A step is written STEP:NEEDS, and is
@@ -299,16 +291,10 @@ units:
 SIGNOFF_OPTIONS    ?=
 SIGNOFF_LOGS        = $(BUILD)/signoff-steps
 
-SIGNOFF_1_5_STEPS   = release-1.5: grade133-signoff-run:release-1.5 grade133-measure:release-1.5 \
-                      grade133-ir-maps:release-1.5 grade133-outline:release-1.5 grade133-distance:release-1.5 \
-                      grade133-clock:release-1.5 grade133-equiv:release-1.5 grade133-area:release-1.5 \
-                      grade133-list:release-1.5 grade133-update-time: grade133-test-mend:
-SIGNOFF_1_3_STEPS   = release-1.3: spare-signoff-run:release-1.3 eco1-metal-signoff-run:release-1.3 \
-                      eco1-metal-measure:release-1.3 eco1-metal-ir-maps:release-1.3 eco1-metal-outline:release-1.3 \
-                      eco1-metal-distance:release-1.3 eco1-metal-mask:release-1.3 eco1-metal-equiv:release-1.3 \
-                      eco1-metal-list:release-1.3
-SIGNOFF_1_2_STEPS   = gds: eco1:gds signoff-run:gds eco1-signoff-run:eco1 eco1-measure:eco1 eco1-ir-maps:eco1 \
-                      eco1-outline:eco1 eco1-equiv:eco1
+SIGNOFF_1_6_STEPS   = release-1.6: grade133-signoff-run:release-1.6 grade133-measure:release-1.6 \
+                      grade133-ir-maps:release-1.6 grade133-outline:release-1.6 grade133-distance:release-1.6 \
+                      grade133-clock:release-1.6 grade133-equiv:release-1.6 grade133-area:release-1.6 \
+                      grade133-list:release-1.6 grade133-update-time: grade133-test-mend:
 SIGNOFF_1_1_STEPS   = gds: signoff-run:gds measure:gds ir-maps:gds check-outline:gds equiv-final:gds
 
 define run_steps
@@ -333,39 +319,22 @@ define run_steps
 	test $$failed -eq 0
 endef
 
-.PHONY: signoff signoff-133 signoff-1.3 signoff-1.2 signoff-1.1 signoff-run release-1.5 release-1.3 views \
-        views-1.3 views-1.1
+.PHONY: signoff signoff-133 signoff-1.1 signoff-run release-1.6 views views-1.1
 
-# The spare base's GDS merge and the metal ECO's routing and merge overlap,
-# since the ECO starts from the base's database, not from its GDS.
-release-1.3:
-	$(MAKE) --no-print-directory -j 2 $(SPARE_FLOW)/final.gds $(ECO1_METAL_FLOW)/final.gds
-	$(MAKE) --no-print-directory spare eco1-metal
-
-# The grade's GDS merge runs beside release 1.1's layout, which the frozen
-# check needs, and the release's spare base, whose area the grade's record
-# compares.
-release-1.5:
-	$(MAKE) --no-print-directory -j 2 grade133-gds $(SPARE_FLOW)/7_final.odb
-	$(MAKE) --no-print-directory $(FLOW_DIR)/final.odb grade133-final-timing
+# The grade's layout runs beside release 1.1's, which the frozen check
+# needs.
+release-1.6:
+	$(MAKE) --no-print-directory -j 2 grade133-gds $(FLOW_DIR)/final.odb
+	$(MAKE) --no-print-directory grade133-final-timing
 
 signoff signoff-133:
-	$(call run_steps,$(SIGNOFF_1_5_STEPS))
-
-signoff-1.3:
-	$(call run_steps,$(SIGNOFF_1_3_STEPS))
-
-signoff-1.2:
-	$(call run_steps,$(SIGNOFF_1_2_STEPS))
+	$(call run_steps,$(SIGNOFF_1_6_STEPS))
 
 signoff-1.1:
 	$(call run_steps,$(SIGNOFF_1_1_STEPS))
 
-# Hand-off views of release 1.5, of release 1.3 and of release 1.1
-# (eco1-views gives 1.2's).
+# Hand-off views of release 1.6 and of release 1.1.
 views: grade133-views
-
-views-1.3: eco1-metal-views
 
 views-1.1: flow-views
 

@@ -2,10 +2,8 @@
 # area.mk : speed grade cell area by stage and hold cells
 # ============================================================================
 
-# Release 1.1's layout (B9) and the spare base of release 1.3 (B11), from
-# the top level's folders unless given.
+# Release 1.1's layout (B9), from the top level's folder unless given.
 G133_AREA_B9       ?= $(FLOW_DIR)
-G133_AREA_B11      ?= $(SPARE_FLOW)
 G133_AREA_LABEL    ?= flcs_133
 G133_AREA_STAGES    = 1_synth 2_floorplan 3_place 4_cts 5_route 6_final 7_final
 G133_AREA_DIR       = $(G133_DIR)/area
@@ -27,10 +25,9 @@ grade133-area:
 	mkdir -p $(G133_AREA_DIR)
 	python3 scripts/area_stages.py $(foreach f,$(G133_AREA_LEFS),--lef $(f)) \
 	    --flow B9 $(G133_AREA_B9) $(G133_AREA_STAGES) \
-	    --layout B11 $(G133_AREA_B11)/7_final.def \
 	    --layout $(G133_AREA_LABEL) $(foreach s,$(G133_AREA_STAGES),$(G133_FLOW)/$(s).def) \
 	        $(if $(G133_AREA_SPARE),spare=$(G133_AREA_SPARE)) \
-	    --source "the stage DEF files of B9, B11 and $(G133_AREA_LABEL) (scripts at commit $(MEASURE_COMMIT))" \
+	    --source "the stage DEF files of B9 and $(G133_AREA_LABEL) (scripts at commit $(MEASURE_COMMIT))" \
 	    --report $(G133_AREA_DIR)/area.rpt --table $(G133_AREA_TABLE)
 
 # ---------------------------------------------------------------- tests

@@ -2,6 +2,11 @@
 # eco1_metal.mk : ECO 1 in metal on the spare base, to GDS
 # ============================================================================
 
+# Outside the build: the Makefile does not include this file. It is the
+# metal-only ECO of release 1.3 on its spare base (spare_base.mk), which the
+# speed grade's new layout does not need, and it runs as make signoff-1.3 at
+# the commit that the README names.
+
 ECO1_METAL_DIR      = $(BUILD)/eco1_metal
 ECO1_METAL_PATCH    = $(ECO1_METAL_DIR)/patch
 ECO1_METAL_FLOW     = $(ECO1_METAL_DIR)/flow
@@ -16,7 +21,7 @@ ECO1_METAL_MAKE     = $(MAKE) --no-print-directory BUILD=$(ECO1_METAL_DIR) DESIG
 
 .PHONY: eco1-metal eco1-metal-patch eco1-metal-timing eco1-metal-paths eco1-metal-mask eco1-metal-equiv \
         eco1-metal-measure eco1-metal-ir-maps eco1-metal-outline eco1-metal-distance eco1-metal-list \
-        eco1-metal-views eco1-metal-signoff-run eco1-metal-drc-extra eco1-metal-picture
+        eco1-metal-views eco1-metal-signoff-run eco1-metal-drc-extra eco1-metal-picture test-mask-compare
 
 # ---------------------------------------------------------------- netlist patch
 # ECO 1's proved patch, mapped onto free spares of the spare base. Every
@@ -141,3 +146,8 @@ eco1-metal-picture: $(ECO1_METAL_FLOW)/final.odb
 	env FLOW_DIR=$(ECO1_METAL_FLOW) PICTURE_STAGE=final PICTURE_VIEW=spares PICTURE_FILE=runs/eco1_metal/overview.png \
 	    $(PICTURE_RUN) flow/picture.tcl > $(ECO1_METAL_FLOW)/picture.log 2>&1 || \
 	    (tail -5 $(ECO1_METAL_FLOW)/picture.log; exit 1)
+
+# ---------------------------------------------------------------- tests
+# The mask comparison on changed copies of a chip, bad ones among them.
+test-mask-compare:
+	python3 scripts/test_mask_compare.py --threads 2

@@ -1,31 +1,31 @@
 # ============================================================================
-# spare.mk : spare cell base on the routed release database
+# spare.mk : spare cells on a routed database, the speed grade's last stage
 # ============================================================================
 
+# The grade's make runs these stages in its own folder (grade133.mk). The
+# release's own spare base, release 1.3's, is outside the build
+# (spare_base.mk).
 SPARE_DIR           = $(BUILD)/spare
 SPARE_PLAN_DIR      = $(SPARE_DIR)/plan
 SPARE_FLOW          = $(SPARE_DIR)/flow
-SPARE_CONFIG        = signoff/flcs_spare.toml
 SPARE_LEFS          = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io.lef \
                       $(foreach m,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lef/$(m).lef)
 SPARE_CELL_LEF      = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
 # A derived part may set the plan's count and clock rules and the insertion's
 # clock rule, for example --count-rule room --clock-rule register with
-# SPARE_CLOCK_RULE=register. Empty, they give the release's spare base.
+# SPARE_CLOCK_RULE=register. Empty, they give release 1.3's rules.
 SPARE_PLAN_OPTIONS ?=
 SPARE_CLOCK_RULE   ?=
 SPARE_CLOCK_REACH  ?=
 
-# A make of the spare base's own folder, for the checks and views that take
-# a flow folder. It takes the base's databases and the release synthesis as
-# they are.
+# A make of the spare folder, for the checks that take a flow folder. It
+# takes the spare databases and the synthesis as they are.
 SPARE_MAKE          = $(MAKE) --no-print-directory BUILD=$(SPARE_DIR) SYNTH_DIR=$(abspath $(SYNTH_DIR)) \
-                      SIGNOFF_CONFIG=$(SPARE_CONFIG) -o $(abspath $(SYNTH_DIR))/$(TOP).v \
+                      -o $(abspath $(SYNTH_DIR))/$(TOP).v \
                       -o $(SPARE_FLOW)/7_final.odb -o $(SPARE_FLOW)/final.odb -o $(SPARE_FLOW)/final.gds
 
-.PHONY: spare spare-plan spare-timing spare-distance spare-list spare-measure spare-ir-maps spare-outline \
-        spare-equiv spare-signoff-run spare-picture spare-drc-extra test-spare
+.PHONY: spare-plan spare-distance spare-outline test-spare
 
 # ---------------------------------------------------------------- plan
 spare-plan: $(SPARE_PLAN_DIR)/groups.txt
@@ -39,8 +39,8 @@ $(SPARE_PLAN_DIR)/groups.txt: $(FLOW_DIR)/final.odb \
 	mv $@.tmp $@
 
 # ---------------------------------------------------------------- layout
-# The release's final database is copied in as the base's start, with its
-# scan chain record, which the spares leave as it is.
+# The routed database is copied in as the start, with its scan chain
+# record, which the spares leave as it is.
 SPARE_LAYOUT_INPUTS = eco/spare/spare.tcl flow/settings.tcl flow/corners.tcl flow/fill.tcl $(SDC_FUNC)
 
 $(SPARE_FLOW)/spare_route.odb: $(SPARE_PLAN_DIR)/groups.txt $(FLOW_DIR)/7_final.odb \
@@ -80,55 +80,19 @@ $(SPARE_FLOW)/final.gds: $(SPARE_FLOW)/final.odb $(call stamp,spare_gds,flow/gds
 	    > $(SPARE_FLOW)/gds.log 2>&1 || (tail -5 $(SPARE_FLOW)/gds.log; exit 1)
 	grep "^GDS" $(SPARE_FLOW)/gds.log
 
-spare: $(SPARE_FLOW)/final.gds
-	$(MAKE) --no-print-directory spare-timing spare-distance spare-list
-
-# ---------------------------------------------------------------- checks of the spare base
-spare-timing: $(SPARE_FLOW)/7_final.odb
-	$(SPARE_MAKE) timing-final
-
+# ---------------------------------------------------------------- checks
 # Distances from every standard cell to the nearest group and spare flop.
 spare-distance: $(SPARE_FLOW)/final.odb
 	python3 scripts/spare_distance.py --def $(SPARE_FLOW)/final.def --lef $(SPARE_CELL_LEF) \
 	    --report $(SPARE_DIR)/distance.rpt
 
-# The hand-off list of every spare, for the next ECO.
-spare-list: $(SPARE_FLOW)/final.odb
-	python3 scripts/spare_list.py --def $(SPARE_FLOW)/final.def --lef $(SPARE_CELL_LEF) \
-	    --csv $(SPARE_DIR)/spares.csv
-
-SPARE_RECORDS       = POWER_TABLE=doc/spare_power_table.inc IR_TABLE=doc/spare_ir_table.inc IR_PICTURES=runs/spare
-
-spare-measure: $(SPARE_FLOW)/final.odb
-	$(SPARE_MAKE) $(SPARE_RECORDS) measure
-
-spare-ir-maps: $(SPARE_FLOW)/final.odb
-	mkdir -p runs/spare
-	$(SPARE_MAKE) $(SPARE_RECORDS) ir-maps
-
 spare-outline: $(SPARE_FLOW)/final.odb
 	$(SPARE_MAKE) check-outline
 
-spare-equiv: $(SPARE_FLOW)/7_final.odb
-	$(SPARE_MAKE) equiv-final
-
-spare-signoff-run: $(SPARE_FLOW)/final.gds
-	signoff run $(SPARE_CONFIG) $(SIGNOFF_OPTIONS)
-
-spare-picture: $(SPARE_FLOW)/final.odb
-	mkdir -p runs/spare
-	env FLOW_DIR=$(SPARE_FLOW) PICTURE_STAGE=final PICTURE_VIEW=spares PICTURE_FILE=runs/spare/spare_base.png \
-	    $(PICTURE_RUN) flow/picture.tcl > $(SPARE_FLOW)/picture.log 2>&1 || (tail -5 $(SPARE_FLOW)/picture.log; exit 1)
-
 # ---------------------------------------------------------------- tests
-# The plan's room and clock rules, the distance check, the spare list and
-# the mask comparison on small layouts, bad ones among them.
+# The plan's room and clock rules, the distance check and the spare list on
+# small layouts, bad ones among them.
 test-spare:
 	python3 scripts/test_spare_plan.py
 	python3 scripts/test_spare_distance.py
 	python3 scripts/test_spare_list.py
-	python3 scripts/test_mask_compare.py --threads 2
-
-# The kit's whole DRC deck with its extra rules, outside make signoff.
-spare-drc-extra: $(SPARE_FLOW)/final.gds
-	$(SPARE_MAKE) drc-extra
