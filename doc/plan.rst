@@ -181,32 +181,42 @@ update of both detectors, so with ``UPDATE_MULTIPLIERS`` at M they take
 19,456 / M cycles. The design has one multiplier.
 
 With bins of 64 core cycles and no host access during a hold, an update of
-both detectors takes at most 23,450 cycles from its start to
-``FLAGS.upd_done``, at any photon rate. The bound is made up as follows.
+both detectors takes at most the cycles of the following table from its
+start to ``FLAGS.upd_done``, at any photon rate, for each value of
+``UPDATE_MULTIPLIERS``. Only the computations depend on M: one computation
+takes 9,728 / M cycles of multiplications, rounded up, and at most 172 for
+the inverse (135) and the pipeline. With more than one lane it can take up
+to 60 more, one bin's program (27 or 30 cycles) in each pass, because the
+lanes take bins as they come free and the last lane can end a bin after
+the others.
 
-.. table:: Update time bound, one multiplier, 64-cycle bins
+.. table:: Update time bound by multiplier count, 64-cycle bins
 
-   ==============================================  ===========
-   Item                                            Cycles
-   ==============================================  ===========
-   wait before the first hold, at most             640
-   four holds of at most 590 (512 reads or         2,360
+   ===============================================  ======  ======  ======  ======
+   Item                                             M = 1   M = 2   M = 3   M = 4
+   ===============================================  ======  ======  ======  ======
+   wait before the first hold, at most              640     640     640     640
+   four holds of at most 590 (512 reads or          2,360   2,360   2,360   2,360
    writes, one bin of wait, pipeline and settle)
-   two computations, at most 9,900 each            19,800
-   wait between the switch of detector 0 and the   640
+   two computations                                 19,800  10,192  6,950   5,328
+   wait between the switch of detector 0 and the    640     640     640     640
    snapshot of detector 1
-   end of the update                               2
-   total                                           23,442
-   ==============================================  ===========
+   end of the update                                2       2       2       2
+   total                                            23,442  13,834  10,592  8,970
+   bound                                            23,450  13,840  10,600  8,970
+   ===============================================  ======  ======  ======  ======
 
 The wait before the first hold is 0 when the paths have run for 640 cycles
 since the last hold or the last rise of ``CTRL.run``. Each host access to
 ``pat``, a histogram or a weight table during a hold adds one cycle, at most
 8 for each hold, and a longer bin adds its excess to the wait before each
-hold. The workload run of the speed grade, at full load with 64-cycle bins,
-measured 22,556 cycles for an update with no wait before its first hold,
-holds of 530 to 578 cycles and computations of 9,827 and 9,833 cycles
-(``make grade133-update-time``).
+hold. The workload run of the speed grade, at full load with 64-cycle bins
+and one multiplier, measured 22,556 cycles for an update with no wait before
+its first hold, holds of 530 to 578 cycles and computations of 9,827 and
+9,833 cycles (``make grade133-update-time``). The update engine's unit
+testbench (``tests/unit/update/run.sh 1 2 3 4``, release RTL at commit
+017e7e9) measured updates of 22,557, 12,829, 9,628 and 7,965 cycles at
+M = 1 to 4; the chip's bench runs at M = 1 alone.
 
 3.4 Correlator load
 -------------------
