@@ -6,7 +6,9 @@
 # The macros' read paths take more than the 7.5 ns period with the edge at a
 # macro and its registers together, while their inputs have setup time to
 # spare, so each macro's clock gate is fed from higher up its branch of the
-# tree until the macro sees the edge about 0.8 ns before its registers.
+# tree until the macro sees the edge about 0.8 ns before its registers, at
+# least 0.75 ns. Where the first tap that gives that much gives over
+# 0.95 ns, buffers in front of the gate take the excess back.
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
@@ -15,6 +17,9 @@ estimate_parasitics -placement
 
 set advance_target  0.80
 set advance_low     0.75
+set advance_high    0.95
+set trim_cell       sg13g2_buf_1
+set trim_most       4
 set clock_fanout    8
 set advance_report  [open $report_dir/clock_advance.rpt w]
 
@@ -58,7 +63,7 @@ if {[llength $macro_gates] != 9} {
     error "clock advance: [llength $macro_gates] macro clock gates found, 9 expected"
 }
 
-say [format "%-28s %6s %6s %8s %8s %8s %6s %s" macro buffers levels registers before after fanout tap]
+say [format "%-28s %6s %6s %5s %8s %8s %8s %6s %s" macro buffers levels trims registers before after fanout tap]
 
 foreach gate $macro_gates {
     set gate_name [get_full_name $gate]
@@ -159,6 +164,22 @@ foreach gate $macro_gates {
         connect_pin $best_net $gate_clock
     }
 
+    # A tap that gives more than the band's top takes buffers in front of the
+    # gate, one at a time, down to the band, since the branch offers no tap
+    # between it and the one below, which gives too little.
+    set trims 0
+    set gate_location [[[ord::get_db_block] findInst $gate_name] getLocation]
+    while {$best_advance > $advance_high && $trims < $trim_most} {
+        set trim [insert_buffer -buffer_cell $trim_cell -load_pins [list $gate_clock] \
+            -location [list [expr {[lindex $gate_location 0] / $dbu}] [expr {[lindex $gate_location 1] / $dbu}]] \
+            -buffer_name clk_advance_trim -net_name clk_advance_trim]
+        set_dont_touch $trim
+        estimate_parasitics -placement
+        incr trims
+        set advance [expr {[mean_arrival $registers] - [max_arrival $clock_pins]}]
+        set best_advance $advance
+    }
+
     # Buffers left driving nothing go, up to the first that still has loads.
     set net $start_net
     while {[get_full_name $net] ne [get_full_name $best_net] && [llength [net_loads $net]] == 0} {
@@ -177,8 +198,8 @@ foreach gate $macro_gates {
         set net $upper
     }
 
-    say [format "%-28s %6d %6d %8.3f %8.3f %8.3f %6d %s" [string map {u_core. ""} $wrapper] $removed $best_level \
-        $reference $before $best_advance [llength [net_loads $best_net]] [get_full_name $best_net]]
+    say [format "%-28s %6d %6d %5d %8.3f %8.3f %8.3f %6d %s" [string map {u_core. ""} $wrapper] $removed $best_level \
+        $trims $reference $before $best_advance [llength [net_loads $best_net]] [get_full_name $best_net]]
     if {$best_advance < $advance_low} {
         say "CLOCK ADVANCE SHORT $wrapper [format %.3f $best_advance] ns"
     }
