@@ -730,14 +730,32 @@ time, never past a clock gate and never onto a net of eight loads, until the
 read-data registers' mean arrival lies 0.75 ns or more after the macro's,
 with propagated clocks and derates at the slow corner. The parting point is
 the lowest buffer that gives the advance, so the common path keeps its
-pessimism credit. No latency is set in the constraints.
+pessimism credit. Where that buffer gives more than 0.95 ns, because the
+branch has no tap between it and the one below, ``sg13g2_buf_1`` cells go
+in front of the gate's clock input one at a time, kept from later repair,
+until the advance is 0.95 ns or less. No latency is set in the constraints.
 
 The clock script (``make grade133-clock``) reports, for every macro clock
 pin, the derated arrival against the macro's launch and capture registers
 at both corners, and fails outside an advance of 0.6 to 1.0 ns at the slow
 corner, or without a positive advance at the fast one.
 
-12.3 Area and spares
+12.3 Clock root
+---------------
+
+The root buffer of ``clk_core`` stands at the core's centre with the unit
+clock gates around it (section 7.1). The tree builder starts the trunk of the
+root net, the free-running tree that reaches the unit gates, the ungated
+registers and the macro gates' taps, beside the ``fe_clk`` test mux, which
+that net drives directly. Placement draws the mux towards the ``fe_clk``
+pad and the FIFO write side, up to 950 um west of the root, and the trunk
+then runs there and back, with buffers that toggle in every cycle, idle
+or not. The grade's flow therefore places the mux beside the root and locks
+it there with the unit gates (``CTS_ROOT_CELLS``), so that the trunk starts
+at the root; the ``fe_clk`` net runs from its pad to the centre instead, at
+the front end's lower rate.
+
+12.4 Area and spares
 --------------------
 
 The core is release 1.1's 2380.32 x 1984.50 um (``CORE_SIZE``), and the
