@@ -27,20 +27,20 @@ flcs_133,bench_partial_end_ns,105940
 flcs_133,bench_partial_start_ns,67611
 flcs_133,bench_workload_end_ns,219006
 flcs_133,bench_workload_start_ns,133736
-flcs_133,cell_area_um2,1.54192e+06
+flcs_133,cell_area_um2,1.54133e+06
 flcs_133,core_area_um2,4.72375e+06
 flcs_133,die_area_um2,8.75913e+06
 flcs_133,excepted_endpoints,17368
 flcs_133,exceptions,42
-flcs_133,hold_slack_ns,0.112992
+flcs_133,hold_slack_ns,0.117401
 flcs_133,max_delays_ns,7
 flcs_133,multicycles,8
 flcs_133,period_ns,7.5
-flcs_133,power_mw,27.4732
-flcs_133,setup_slack_ns,0.207077
+flcs_133,power_mw,27.3583
+flcs_133,setup_slack_ns,0.311272
 flcs_133,synth_cells,61101
 flcs_133,timed_endpoints,137339
-flcs_133,wire_length_um,6.47733e+06
+flcs_133,wire_length_um,6.45984e+06
 flcs_eco1,bench_bin_cycles,63.98
 flcs_eco1,bench_idle_end_ns,207420
 flcs_eco1,bench_idle_start_ns,70871
