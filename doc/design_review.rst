@@ -15,7 +15,7 @@ for faults in ordinary operation, at limits, on errors and at mode changes.
 Later architecture changes were reviewed the same way, and faults found
 after release are listed as EC rows with the change that fixes them. The CG
 rows are the project's own review of the changed clock structure, and RV-5
-to RV-7 the review of the spare cells and ECO 1 in metal. SG-1 to SG-5
+to RV-7 the review of the spare cells and ECO 1 in metal. SG-1 to SG-6
 are the review of the speed grade at 133 MHz. Each
 finding is listed in the following table with its severity, the fix and the
 test or run that covers it. Testbench runs are named by their ``+test``
@@ -165,7 +165,7 @@ argument.
      - In the cycle in which a BIST ends, bist_busy has fallen and the clear that the BIST owes is not yet pending, so a host memory access decoded then was not refused: a read of pat returned the BIST's pattern, and an access to a cleared table waited out the 512-cycle clear and missed its frame, with no flag (release 1.1).
      - high
      - ECO 1: bist_done joins the refusal of memory accesses, so the access is refused with FLAGS.access_err like those during the BIST and the clear. A functional ECO of one gate on layout B9.
-     - bist_end (a read and a write on each cycle from two before the end of the BIST to two after it and around the end of its clear), which fails on the frozen RTL (make eco1-test-frozen); sign-off of the level flcs_eco1
+     - bist_end (a read and a write on each cycle from two before the end of the BIST to two after it and around the end of its clear), which fails on the frozen RTL (make eco1-test-frozen); sign-off of the level flcs_eco1 (make signoff-1.2 at commit 7f5cc37)
    * - EC-2
      - The update engine set a snapshot or switch hold as soon as the gap after the previous hold had run out. Right after CTRL.run rose, or with a hold set while it was 0, the hold started on FIFOs still holding up to 255 records that had waited, so the records of the hold overflowed them while the core ran (release 1.4, case a: LOST0 102 at 7.5 ns).
      - high
@@ -180,12 +180,12 @@ argument.
      - A spare cannot move, and a group only within about 300 um lets the gate's output and inputs each run that far. ECO 1's gate 116 um from its load took functional setup from +0.710 to +0.498 ns (W11), so 300 um of drive-1 wire would cost about 1.3 ns, and a long Metal2 wire on the small inverted input breaks the antenna ratio with no diode to repair it.
      - high
      - Groups are denser in control logic (within 150 um of every flop of the register, BIST, clock and update control units), the gates with an inverted input are drive 2 with a drive-4 spare buffer, each group holds two spare antenna diodes, the carrier of the patch is chosen by the timed slack of its path, and the metal ECO's functional and BIST setup slack at the slow corner has a goal of at least +0.4 ns.
-     - spare distances by unit (make spare-distance), the paths through the chosen spare at both corners (make eco1-metal-paths), the antenna check of the metal ECO layout, sign-off goals of flcs_eco1_metal
+     - spare distances by unit (make spare-distance), the paths through the chosen spare at both corners (make eco1-metal-paths at commit 7f5cc37), the antenna check of the metal ECO layout, sign-off goals of flcs_eco1_metal (make signoff-1.3 at commit 7f5cc37)
    * - RV-6
      - The GDS step draws Activ and GatPoly fill outside every top-cell instance, the DEF reader's via cells among them, so a via that the metal ECO adds or removes cuts or restores a fill tile and moves its grid, and the base masks differ although no cell changed.
      - high
      - On the spare levels front-end fill keeps clear of cell, macro and pad outlines alone; release 1.1's and 1.2's GDS are built as before. The comparison covers fill datatypes as well as drawn shapes.
-     - the mask comparison of the spare base and metal ECO GDS (make eco1-metal-mask), which fails on a copy with one base shape moved (make test-spare)
+     - the mask comparison of the spare base and metal ECO GDS (make eco1-metal-mask), which fails on a copy with one base shape moved (make test-spare), both at commit 7f5cc37
    * - RV-7
      - A spare flop with its clock tied needs a clock in the fix, which a metal-only change cannot buffer; a plain reset flop can never join a chain, and the scan measurement, which requires every flop on a chain, fails on the spare base.
      - medium
@@ -216,6 +216,11 @@ argument.
      - medium
      - Spare flops of the grade join register-tree leaves alone, nets whose every sink is a flop's clock pin and which lie below no macro gate, within 200 um.
      - the clock script's list of each spare flop's arrival against the registers within 100 um, which fails outside 0.4 ns; the spare plan's test with a macro-gate case (make test-spare)
+   * - SG-6
+     - The tree builder starts the free-running trunk of clk_core beside the fe_clk test mux, which the root net drives, and placement drew that mux 960 um west of the root on B14, so the trunk ran there and back with 110 buffers that toggle in every cycle: idle cell power 15.1% of full load against 15% (release 1.5). CG-2 kept the test clock muxes beside their pads for release 1.1.
+     - medium
+     - In the grade's layout the fe_clk test mux stands beside the clock root, locked with the unit gates (CTS_ROOT_CELLS); fe_clk runs from its pad to the centre at the front end's 20 ns period. Where the trunk's coarser steps take a macro's advance over 0.95 ns, buffers in front of the macro gate trim it. Release 1.6, layout B16.
+     - idle power measurement at both corners (make grade133-measure); the clock script's advance band (make grade133-clock); sign-off slack of the front-end ports in every mode
 
 2 Status
 ========

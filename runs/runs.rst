@@ -113,6 +113,10 @@ utilization counts cells and macros over the core, the keep-out included.
    W20   release_1_5.rst        sign-off    --      --       --      --        0    --          --
    W21   release_1_5.rst        sign-off    --      --       --      --        0    --          --
    W22   release_1_5.rst        sign-off    --      --       --      --        0    --          --
+   B15   release_1_6.rst        spares      --      --       --      8         0    1,538,996   53.40
+   B16   release_1_6.rst        GDS         +0.321  0.000    +0.117  5         0    1,541,327   53.45
+   W23   release_1_6.rst        sign-off    --      --       --      --        0    --          --
+   W24   release_1_6.rst        sign-off    --      --       --      --        0    --          --
    ====  =====================  ==========  ======  =======  ======  ========  ===  ==========  =====
 
 DRC is the detailed router's count, after the ECO for the B runs, and that
@@ -198,3 +202,14 @@ edges, none short of tracks, which the detailed router cleared. W21 is the
 sign-off of a release run at commit 86cd705 that was stopped once it showed
 mutant 109 surviving, and W22 the sign-off of the release 1.5 run of
 ``make signoff`` at commit 7f5cc37, with the measurement run M18.
+
+B15 is B14's design with the ``fe_clk`` test mux beside the clock root,
+laid out by the grade's flow from B14's placement to the spares; its
+measurement run M19 met the idle power limit, its clock script failed the
+advance band for four macros, and its GDS was not finished. B16 is B15 with
+the advance hook's trims in front of those macros' gates, the release 1.6
+layout, with sign-off's figures of W23, its first whole sign-off run, with
+``--record``, and the measurement run M20. Their global routes left 8 and
+5 overflow tracks, none short of tracks, which the detailed router
+cleared. W24 is the sign-off of the release 1.6 run of ``make signoff``,
+with the measurement run M21.

@@ -480,3 +480,12 @@ and failed sign-off's design check alone, on the bench's fourteen runs
 against its limit of twelve, with the mutant bar open under its ``tool:``
 row. The two new bench tasks then joined the runs ``overflow`` and
 ``multitau``. W21 is the run of ``make signoff`` for release 1.5.
+
+16 Release 1.6
+==============
+
+W23 and W24 are recorded in ``runs/release_1_6.rst``. W23 was the first
+whole run of ``flcs_133`` on B16, with ``--record``, in a working folder
+without the locked limits. It passed 28 checks, with the mutant bar open
+under its ``tool:`` row as in W22, and its figures replaced W20's in
+``runs/signoff.csv``. W24 is the run of ``make signoff`` for release 1.6.
