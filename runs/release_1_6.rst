@@ -124,6 +124,13 @@ CI no longer runs the early checks of ``flcs_spare``, ``flcs_eco1`` and
 ``flcs_eco1``, the netlist patch generator's test or the mask comparison's
 test.
 
+``.ci/run`` on a clean clone of commit af620f3 with an empty ``HOME``
+passed its nine steps in 26 min 14 s, from 04:57 to 05:24 UTC with nothing
+beside it, against 21 min 47 s at commit 7f5cc37 with one DRC deck beside
+it. By the times of the folders that the steps wrote, ``ci-measure`` took
+about 7 min 50 s of it. That is over the 20-minute aim, listed in
+``signoff/pending`` under ``ci_time``; the steps run one after the other.
+
 6 Update time by multiplier count
 =================================
 
